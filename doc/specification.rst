@@ -1,0 +1,172 @@
+Tegu-NCG specification
+======================
+
+The nested-column gather engine (NCG) is one block of a data-lake query accelerator, which carries four engines, one per memory channel. It turns row-ID range requests into row-ordered nested records for up to eight columns. A page of each column is loaded from the decompressor into one of eight slices, and a request for a row range returns, for every column that it names, the header, list offsets, validity bits and values of those rows. The block is built in ASAP7 for 1.0 GHz. Ports, encodings and outcomes are given in the Tegu-NCG interface document, and integration in the Tegu-NCG integration notes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Planned size
+   * - ``ncg_slice``
+     - Range mapper, level decoder, value fetch, slice copier, load port, output FIFO, six SRAMs. Hardened once and placed eight times.
+     - 24,000 cells and 4,564 um2 of SRAM
+   * - ``ncg``
+     - Eight slices, dispatcher, page steering, row assembler, register port, feed-through, reset synchronizers
+     - 17,000 cells of its own logic
+
+The planned total is about 209,000 cells and 48 SRAMs. The locked ceilings are 48,000 synthesized cells for the slice and 34,000 for the top's own logic.
+
+Slice
+-----
+
+Slice n holds the page of column n. Data flows from the load port on the west edge into the memories, and from the memories through the decoder and copier to the beat port on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Memories
+     - Work per cycle
+   * - Load port
+     - writes all six
+     - Takes one 256-bit beat against a credit into a two-entry buffer and writes it: one line of each value bank in one cycle, four level words in four cycles, or eight offset words in eight. It keeps the descriptor and the page's valid bit.
+   * - Range mapper
+     - three fakeram7_256x32, one per nesting level
+     - Reads the level-0 word of the request's first row, and one cycle later the word that ends the range. It then walks the first row down the deeper levels, each read address being the previous level's ``first_child``. A level takes at most three cycles, so the leaf range and every start value are known within nine cycles of the command, and the range's end is known from level 0 by cycle four.
+   * - Level decoder
+     - fakeram_256x64
+     - Decodes ``LEVEL_LANES`` entries (planned 8) into start, valid and row-start bits. Each level's running offset adds the count of its start bits to a 20-bit register and feeds back in one cycle. The byte offset of the next value is a second one-cycle loop (valid count shifted by the width code).
+   * - Value fetch
+     - two fakeram_256x128
+     - Reads one line of each bank, so any 16-byte window is read in one cycle.
+   * - Slice copier
+     - none
+     - A byte crossbar rotates the 32 fetched bytes in two pipeline stages and packs the values of consecutive rows into 16-byte beats. Level beats go out between the value beats in entry order.
+   * - Output FIFO
+     - none
+     - Eight beats. Each beat that enters is announced to the top, which pulls it when its output group is due.
+
+With ``LEVEL_LANES`` above 8 the level memory (64 bits a cycle) limits the sustained rate, so such values add cells without throughput.
+
+Throughput
+~~~~~~~~~~
+
+A slice consumes eight level entries and up to 16 value bytes per cycle and emits up to one beat per cycle. For a depth-1 column of 16-byte values, eight entries give one level beat and eight value beats, so a slice sends nine beats for every eight entries. The top emits one 512-bit beat per cycle, which four active slices fill, so each of eight active slices needs to supply only half a beat per cycle.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Work
+   * - Dispatcher
+     - south band
+     - Takes requests into a four-entry queue, sends each to its active slices against their command credits, and tells the row assembler each request's active columns and tag. It applies the ordering rules of the interface document.
+   * - Page steering
+     - west band
+     - A two-entry skid register takes each 256-bit page beat, and ``page_ready`` is registered. A held beat goes to its slice when the slice has a load credit and no older request is still reading it, on one wire tree per bit, repeated in the channels.
+   * - Row assembler
+     - north band, centred
+     - Keeps for each slice the end flags of its announced beats, pulls beats at the slices' fixed latency and packs them into 512-bit output beats.
+   * - Register port
+     - south band
+     - Four-phase handshake on ``reg_clk``, with the registers in the ``clk`` domain behind a two-flop synchronizer each way.
+   * - Feed-through
+     - west band, central vertical channel, east band
+     - Exactly three register stages on 528 bits, with no reset and no clock gate.
+   * - Reset synchronizers
+     - south band
+     - One for ``rst_n`` on ``clk``, one for ``reg_rst_n`` on ``reg_clk`` and one for ``rst_n`` on ``reg_clk``, then a registered reset tree with one register per band and slice.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Use
+   * - ``func``
+     - 1.0 ns
+     - 10 ns
+     - Operation
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - Scan shift, with ``scan_en`` and ``scan_mode`` high
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV on cells and nets, 10% on the SRAMs (which have a typical view only), and an uncertainty of 30 ps for setup and 8 ps for hold. ``clk`` and ``reg_clk`` are asynchronous, and every path between them passes a two-flop synchronizer or is held data qualified by one.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget in ``func``, in and out
+   * - ``page_*``
+     - 450 ps
+   * - ``req_*``
+     - 400 ps
+   * - ``out_*``
+     - 500 ps
+   * - ``ft_*``
+     - 350 ps, because the neighbours' flops sit at the abutting edges
+   * - ``reg_*``, ``scan_*``
+     - 50% of the period of their clock
+
+Every budget applies to both directions of its link, ready and credit wires included. In ``shift`` every port is budgeted at 50% of 10 ns. Every input is driven by BUFx2_ASAP7_75t_L and every output drives 4 fF. Port delays count from the mean clock arrival at the registers.
+
+Every slice port is registered at both ends. A wire between a slice and a band runs up to about 200 um, and the slice's own budgets leave about 600 ps of the period for it: 200 ps inside the slice at each end, from the clock to the port or from the port to the flop, as the slice's input and output delays of 800 ps.
+
+Test
+----
+
+The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
+
+Floorplan
+---------
+
+The slice is a 1:2 rectangle (width to height), so that two rows of four give a near-square top. At 53% starting utilization, 24,000 cells of about 0.125 um2 and 4,564 um2 of SRAM give (3,000 + 4,564) / 0.53 = 14,270 um2, about 85 x 170 um. Inside the slice data flows from south to north:
+
+* The three offset memories and the level memory sit in the lower half against the west and east edges.
+* The two value banks sit in the upper half against the side edges.
+* Every SRAM's pins (all on one edge) face inward, so the macros on the west edge are mirrored.
+* The copier's crossbar lies between the value banks, under the beat pins on the north edge.
+* Load pins are on the west edge, beat pins on the north edge, and the command, status, clock, reset and scan pins on the south edge.
+
+The top places the slices in two rows of four, slices 0 to 3 in the south row and 4 to 7 in the north row, west to east, all in R0, with channels of 12 um between them. A north band holds the row assembler, a south band the dispatcher, the register port and the reset logic, a west band the page steering and the first feed-through stage, the central vertical channel the second stage and an east band the third. With bands of 20 um the top is 4 x 85 + 3 x 12 + 2 x 20 = 416 um wide and 2 x 170 + 12 + 2 x 20 = 392 um high, an aspect ratio of 1.06 against the limit of 1.2.
+
+The feed-through crosses two slices and a channel between stages, about 200 um on M6, or about 40 ps. No other unbuffered top wire runs over more than about 200 um. Feed-through bit i keeps one track height from the west pin to the east pin on M6. Rows in the vertical channels are shorter than the tap rule assumes, so a tap is placed in every channel row by script.
+
+Layers: slices route on M1 to M5, top signals on M1 to M7, and M8 and M9 carry power only.
+
+Clock
+-----
+
+The top's tree starts at the ``clk`` pin at the centre of the south edge, runs up the central vertical channel and branches in the middle horizontal channel and the south band to each slice's ``clk`` pin at the centre of its south edge. The band registers are balanced against the slices' insertion delay, so that flat timing across the boundary sees little skew. ``reg_clk`` has its own small tree in the south band. Clock gates (an ICG behind a wrapper) sit on every pipeline stage that idles, and every clock gate is held open during reset so that synchronous resets reach gated registers.
+
+Power
+-----
+
+Bumps lie over the whole block at 50 um pitch, VDD and VSS alternating. M9 (vertical) and M8 (horizontal) carry power only and are fed at the bumps. Via stacks from M8 land on the slices' M5 straps, which are the slices' power pins, at the same positions in every slice. Each stack blocks M6 and M7 tracks that the feed-through and the top's crossing wires need, so the strap pitch is the widest that meets the drop.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 2.4% at the workload's own power, shared as 1.6% for the top's grid (from the bumps to the stacks) and 0.8% inside the slice. The slice's own analysis is fed only at the stack positions on M5, so that its share includes the M5 run between stacks. For the analysis each SRAM counts as reading or writing every cycle at 1 GHz (256x128: 2.4 mW, 256x64: 1.5 mW, 256x32: 1.0 mW).
+
+The peak workload has all eight slices copying 16-byte list beats as fast as the output takes them, the output at full rate, and the feed-through carrying random data every cycle. The testbench's sustained run supplies this activity.
+
+Sizing parameter
+----------------
+
+``LEVEL_LANES``, the level entries decoded per cycle, moves the slice's size most. It is planned at 8, and 4 to 16 are accepted after trial synthesis. Slice throughput scales with it up to 8.
