@@ -1,0 +1,13 @@
+module ncg_feed_stage #(
+  parameter int WIDTH = 528
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
