@@ -1,0 +1,17 @@
+# synthesis
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS ?= 8
+synthesize     = env SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
+
+# place and route
+LAYOUT         := laypnr
+LAYOUT_THREADS ?= 4
+layout          = env THREADS=$(LAYOUT_THREADS) BUILD=$(1) $(LAYOUT) -exit $(2)
+
+# equivalence
+EQUIV         := eqcheck
+equivalence    = tools/equivalence.sh $(1) $(2) $(3) $(4)
+
+# simulation
+SIM           := poppy
