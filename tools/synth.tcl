@@ -17,12 +17,21 @@ foreach macro $macros {
     read_liberty $nldm/$macro.lib
 }
 
+# hardened blocks, as pairs of Liberty and LEF views
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : {}}]
+foreach {liberty lef} $blocks {
+    read_liberty $liberty
+}
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro $macros {
     read_lef $platform/lef/$macro.lef
+}
+foreach {liberty lef} $blocks {
+    read_lef $lef
 }
 flow_source $platform/setRC.tcl
 
