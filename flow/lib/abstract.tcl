@@ -1,0 +1,28 @@
+source flow/lib/platform.tcl
+set block $::env(BLOCK)
+set views $::env(VIEWS)
+set corner $::env(CORNER)
+set macros $::env(MACROS)
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_physical $macros
+read_timing $corner $macros
+read_db $::env(DB)
+
+# constraints without port drivers
+# The driving cells name the slow library, and the model would count them into every arc at every corner.
+file mkdir $views
+set source [open $::env(SDC)]
+set kept [open $views/${block}_views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} { puts $kept $line }
+}
+close $source
+close $kept
+read_sdc $views/${block}_views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# One corner per session, so that every view keeps its own clock-to-output.
+write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$block.lef

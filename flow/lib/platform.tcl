@@ -1,0 +1,27 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+
+proc read_physical {macros} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+proc read_timing {corner macros} {
+    global nldm
+    read_liberty $nldm/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        foreach group {AO OA SIMPLE} {
+            read_liberty $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+        }
+    }
+    foreach macro $macros {
+        read_liberty $nldm/$macro.lib
+    }
+}

@@ -1,0 +1,73 @@
+source flow/ncg_slice/setup.tcl
+open_stage 2_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# supply straps
+# M5 strap pairs are the supply pins of the slice, where the top lands its via stacks, about 10.8 um apart
+# the outer pairs run over the narrow edge memories, so that the M4 supply pins of every memory meet both nets,
+# and every strap centre stays on an M5 track
+set design [ord::get_db_block]
+set die_width [um [[$design getDieArea] dx]]
+set die_height [um [[$design getDieArea] dy]]
+set strap_width 0.504
+set strap_gap 0.504
+set m5_pitch 0.048
+set first_strap 2.700
+set pairs [expr {int(round(($die_width - 2 * $first_strap) / 10.8)) + 1}]
+set strap_pitch [expr {$m5_pitch * floor(($die_width - 2 * $first_strap) / ($pairs - 1) / $m5_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M5 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
+    -offset $first_strap -number_of_straps [expr {2 * $pairs}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+define_pdn_grid -name memories -macro -cells {fakeram.*} -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_supplies
+
+# stack positions
+# the top's stacks fall every 20 um or so along each strap, at the same places in every slice
+proc strap_centres {net_name} {
+    set found {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+                lappend found [format %.3f [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]]
+            }
+        }
+    }
+    lsort -real -unique $found
+}
+set stack_rows [expr {int(round($die_height / 20.0))}]
+set stack_pitch [expr {$die_height / $stack_rows}]
+set rows {}
+for {set row 0} {$row < $stack_rows} {incr row} {
+    lappend rows [format %.3f [expr {($row + 0.5) * $stack_pitch}]]
+}
+
+set positions [open $build/power_stacks.tcl w]
+puts $positions "set stack_rows {$rows}"
+set sources [open $build/power_stacks.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+    set columns [strap_centres $net]
+    puts $positions "set stack_columns($net) {$columns}"
+    set points {}
+    foreach x $columns {
+        foreach y $rows { lappend points "\[\"M5\", $x, $y\]" }
+    }
+    puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $positions
+close $sources
+
+save_stage 3_pdn
