@@ -1,4 +1,4 @@
-include = "signoff/ncg.limits.toml"
+include = ["signoff/ncg.limits.toml", "signoff/ncg.power.toml"]
 design = "design.json"
 
 [files]
@@ -16,9 +16,9 @@ sdc = ["constraints/ncg_shift.sdc"]
 
 [[macro]]
 name = "ncg_slice"
-lef = "build/ncg_slice/views/ncg_slice.lef"
+lef = "build/ncg/views/ncg_slice.lef"
 gds = "build/ncg_slice/6_final.gds"
-lib = { slow = "build/ncg_slice/views/ncg_slice_SS.lib", typical = "build/ncg_slice/views/ncg_slice_TT.lib", fast = "build/ncg_slice/views/ncg_slice_FF.lib" }
+lib = { slow = "build/ncg/views/ncg_slice_SS.lib", typical = "build/ncg/views/ncg_slice_TT.lib", fast = "build/ncg/views/ncg_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,4 +1,4 @@
-include = "signoff/ncg_slice.limits.toml"
+include = ["signoff/ncg_slice.limits.toml", "signoff/ncg_slice.power.toml"]
 design = "designs/ncg_slice.json"
 
 [files]

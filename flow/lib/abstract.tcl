@@ -25,4 +25,7 @@ estimate_parasitics -placement
 
 # One corner per session, so that every view keeps its own clock-to-output.
 write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
+
+# A block that is not routed yet leaves its layers open but for the power straps, so the abstract closes every
+# layer that it uses over the whole outline.
 write_abstract_lef -bloat_occupied_layers $views/$block.lef

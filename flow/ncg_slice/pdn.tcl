@@ -36,11 +36,14 @@ check_supplies
 
 # stack positions
 # the top's stacks fall every 20 um or so along each strap, at the same places in every slice
+# only the straps that run the whole height take stacks, not the short ones of the memory grids
 proc strap_centres {net_name} {
+    set block [ord::get_db_block]
+    set full_height [expr {0.9 * [[$block getDieArea] dy]}]
     set found {}
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > $full_height} {
                 lappend found [format %.3f [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]]
             }
         }

@@ -5,7 +5,7 @@ package ncg_pkg;
 
   // scan
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_CLK_SCAN_CHAINS = 14;
+  localparam int TOP_CLK_SCAN_CHAINS = 20;
   localparam int TOP_REG_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_PORTS = 8 * SLICE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_REG_SCAN_CHAINS;
 
