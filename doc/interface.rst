@@ -50,7 +50,7 @@ What a reset does
    * - Both
      - The union of the two.
 
-After a core reset, page steering accepts page beats and discards them until a beat with ``page_region`` 0 (a descriptor) arrives, so a load that the reset interrupted never makes a page valid.
+After a core reset, page steering accepts page beats and discards them until a beat with ``page_region`` 0 (a descriptor) is presented, so a load that the reset interrupted never makes a page valid. That beat starts a load.
 
 Top-level ports
 ---------------
@@ -256,7 +256,7 @@ Feed-through
 Page format
 -----------
 
-A page holds at most 255 rows, 255 elements at each nesting level, 2,048 level entries and 8,192 value bytes. It lives in six memories of its slice.
+A page holds at most 255 rows, 2,048 level entries and 8,192 value bytes, and at most 255 elements at each nesting level, leaves included, because ``first_child`` has 8 bits. It lives in six memories of its slice.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +369,10 @@ Load outcomes
      - The beat is dropped and ``stat_error`` is set.
    * - A descriptor with a width code above 4
      - The page stays invalid and ``stat_error`` is set.
+   * - A beat that arrives outside a load that began with a descriptor
+     - The beat is dropped, the page becomes invalid and ``stat_error`` is set.
 
-``stat_error`` is cleared by the next descriptor beat and by a core reset.
+A malformed beat ends its load: the load's remaining beats are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. ``stat_error`` is cleared by the next descriptor beat and by a core reset. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
 
 Output streams
 --------------
@@ -451,9 +453,9 @@ One level beat follows for each level-memory word that holds an entry of the req
    * - [67:60], [75:68], [83:76]
      - start bits s[0], s[1] and s[2], bit j for entry j of the word
    * - [91:84]
-     - valid bits
+     - valid bits (zero outside the entry mask)
    * - [99:92]
-     - row-start bits
+     - row-start bits (zero outside the entry mask)
    * - [107:100]
      - entry mask (entries in the request)
    * - [118:108]
@@ -503,7 +505,9 @@ The dispatcher records at acceptance which active columns have a load in progres
 Register port
 -------------
 
-The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, waits for ``reg_ack``, takes ``reg_rdata`` after a read, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next transfer. Each handshake performs exactly one access, in the ``clk`` domain. ``reg_rdata`` comes from a holding register in the ``clk`` domain that changes only while ``reg_ack`` is low.
+The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, waits for ``reg_ack``, takes ``reg_rdata`` after a read, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next transfer. Each handshake performs exactly one access, in the ``clk`` domain, at the first ``clk`` edge at which the synchronized request is high and not yet acknowledged and the core is out of reset. A read loads the read-data holding register, and a write leaves it unchanged. ``reg_rdata`` comes from that register, which changes only while ``reg_ack`` is low. ``reg_ack`` falls two to three ``reg_clk`` edges after either reset is asserted.
+
+REQUESTS and BEATS count the output beat of a request that sends no slice command. ERRORS counts header lanes, so one output beat can add up to four. The STATUS bits are sampled one ``clk`` cycle before the access, and bit 24 covers the request queue only.
 
 .. list-table::
    :header-rows: 1

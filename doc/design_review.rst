@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after the interface was written. Each finding below is a failing case worked through the plan, the fix that the plan of record or the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=levels`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Depth-1 rows [1,2], [], null, [3]: child offsets counting lists give row 3's value index but not its first entry, a flat nullable column has no index, and row 200 needs 25 cycles of counting.
+     - high
+     - Each offset word holds the first child, first entry and first value byte. A flat column uses the level-0 memory as its row table.
+     - Every run checks the model against hand-worked beats of this page. ``test=levels`` (depth 0 to 3, nulls, empty lists, row 200 of 255). The range mapper's assertion of the nine-cycle bound.
+   * - DR-2
+     - Two columns where one sends no beat for a row: the top cannot tell "none" from "not yet", and an error fragment leaves later groups undefined.
+     - high
+     - Groups are per request, every active column sends a header first, and a column leaves the groups after its announced request-end beat.
+     - ``test=levels`` and ``test=stress`` (empty lists, nulls, columns in error among several active columns), checked beat by beat against the model.
+   * - DR-3
+     - A flat 2-byte column sent one row per beat gives 1 entry and 2 bytes a cycle.
+     - high
+     - The copier packs the values of consecutive rows into 16-byte beats, with level beats of their own kind.
+     - ``test=flat_rate`` prints the value beats per 100 cycles of one flat 2-byte column.
+   * - DR-4
+     - Per-row groups fill 6 of 12 lanes for columns with 3, 1, 1, 1 beats a row.
+     - medium
+     - Per-request groups leave empty lanes only at a request's tail.
+     - ``test=workload`` prints ``output_lane_fill_pct``.
+   * - DR-5
+     - A request offered just after ``rst_n`` falls is accepted and lost, ``reg_ack`` rises in a core reset, and a gated register misses its synchronous reset.
+     - high
+     - Port masks come from the same registered reset as the logic behind them, ``reg_ack`` is cleared by ``rst_n`` synchronized onto ``reg_clk``, clock gates are open in reset, an open register transfer is performed after the reset, and the read-data register has no reset.
+     - ``test=core_reset`` (resets in mid-traffic with every link active, a register transfer open across a core reset, a request at edge K), ``test=registers`` (``reg_rst_n`` alone).
+   * - DR-6
+     - Credit pulses in the cycles after reset release are partly lost, so the link runs short of credit for ever.
+     - high
+     - The ports are released a fixed K = 4 edges after the first edge that samples ``rst_n`` high, pulses before K are ignored, and the receiver grants from K on.
+     - ``test=core_reset`` pulses ``out_credit`` at K - 1 and K after each core reset and counts the beats that follow.
+   * - DR-7
+     - A request with a row count of 0 sends no request-end beat, and later requests and loads to its slice wait for ever.
+     - high
+     - Such a request, and one with no active column, sends no slice command and completes with one empty beat that carries request end.
+     - ``test=levels`` (row count 0 at the first row, mid-page and past the last row, and a column mask of 0).
+   * - DR-8
+     - A load to slice 1 waits for a request that waits for a load to slice 0 presented later, and a stream of requests can starve a load.
+     - medium
+     - A load's beats are contiguous, a load is in progress from its first presentation, and a request waits only for loads in progress at its acceptance.
+     - ``test=order`` (a load while requests stream to its slice, and the outcome the model gives each request), ``test=stress``.
+   * - DR-9
+     - ``page_ready`` that follows the named slice's credit leaves 70 ps for about 130 ps of logic.
+     - high
+     - A two-entry skid register, with ``page_ready`` registered.
+     - Early sign-off of the top's constraints (``page_*`` budgets in ``func``), placed timing of the top, and the page back-pressure of ``test=stress``.
+   * - DR-10
+     - The slice's IR check fed over its whole M5 pins and the top's stopping at the stacks count the M5 run between stacks at neither level.
+     - high
+     - Stack positions are fixed by the slice's grid script and written for the top. The slice's analysis is fed only there, and the split is 1.6% for the top and 0.8% for the slice.
+     - The slice's power grid stage (stack positions). The IR analyses of both levels have not run yet.
+   * - DR-11
+     - Vertical channels of 12 um hold rows shorter than the tap rule assumes, so cells placed there are far from taps.
+     - medium
+     - Taps in every channel row, placed by script after the floorplan.
+     - The top's floorplan check and the early sign-off's tap rule.
+   * - DR-12
+     - Walking the range's end one cycle after its start, three cycles a level, puts the end of a three-level walk in cycle 10.
+     - medium
+     - The end comes from the level-0 word of the range's end, read one cycle after the first row's. Only the first row walks the deeper levels.
+     - The range mapper's assertion of the nine-cycle bound, in every run.
+   * - DR-13
+     - The plan's outline does not follow from its bands and channels, and its cell items do not add up.
+     - low
+     - Outline and counts restated from the first synthesis and floorplan in the specification.
+     - The floorplan runs in the run records.
+   * - DR-14
+     - A depth-1 page of 255 rows with eight 16-byte values each has 2,040 leaves, but the 8-bit ``first_child`` of a level-0 word counts at most 255, so the running offset of the deepest level cannot start right.
+     - medium
+     - The page format limits every nesting level, leaves included, to 255 elements. The memories keep their planned sizes, and the entry count is still taken modulo 2,048.
+     - ``test=fullpage`` fills the level memory with a depth-1 page whose last row holds most entries, so every ``first_child`` that a request reads stays within 255.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A request accepted while load L1 is in progress on column 0 waits for "every load in progress on its columns", which comes to include load L2 to column 1 presented later, while L2 waits for the request.
+     - high
+     - The dispatcher records at acceptance which columns have a load in progress, and the request waits for those loads only.
+     - ``test=order`` (a request between two loads).
+   * - R2-2
+     - A request accepted in the cycle of a load's first presentation is ordered neither way, so it can read a half-written page or deadlock.
+     - high
+     - Such a request counts as the older: the load waits for it and it sees the old page.
+     - ``test=order`` (acceptance in the cycle of the first presentation, and one cycle before and after).
+   * - R2-3
+     - A synchronizer can release one edge late, so a receiver that grants from edge K loses a credit for good.
+     - high
+     - The interface states both release edges, and the receiver sends its first credit at the sixth edge after ``rst_n`` rises or later.
+     - ``test=core_reset`` (pulses at K - 1 and K, with the simulator's early release).
+   * - R2-4
+     - The end entry of a full page (2,048) is stored as 0 in 11 bits, so a request for every row reads as an empty range.
+     - medium
+     - The entry count is (end - start) modulo 2,048, with 0 meaning 2,048.
+     - ``test=fullpage``.
+   * - R2-5
+     - A load interrupted by ``rst_n`` resumes after reset from the middle and marks a page valid that misses two beats.
+     - high
+     - Every load begins with a descriptor beat. After a core reset, page steering discards beats until a descriptor beat is presented, and the page stays invalid until that load ends.
+     - ``test=core_reset`` (a load without a descriptor after reset is dropped).
+   * - R2-6
+     - An asynchronously asserted reset drops ``out_valid`` and ``reg_ack`` at any time, inside the receivers' setup windows.
+     - high
+     - Both edges of each reset are synchronized, so port masks and the logic behind them change only at clock edges, and a minimum reset pulse is specified.
+     - ``test=core_reset`` and ``test=registers``: resets asserted between edges, with every port output checked to change only after an edge of its clock.
