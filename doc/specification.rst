@@ -21,6 +21,8 @@ Levels
 
 The planned total is about 209,000 cells and 48 SRAMs. The locked ceilings are 48,000 synthesized cells for the slice and 34,000 for the top's own logic.
 
+The first synthesis at SS gave 9,229 cells for the slice (3,216 registers, 1,530 um2 with scan flops) and 12,905 for the top's own logic (5,299 ``clk`` registers), about 87,000 cells in all. The slice comes to well under the estimate because its pipeline is narrow: its registers are mostly the load buffer, the copier's two stages and the output FIFO, and ``LEVEL_LANES`` changes little (8,898 cells at 4 lanes, 9,229 at 8). Values above 8 are not built, because the level memory delivers eight entries a cycle, so they would add cells without throughput. ``LEVEL_LANES`` stays at 8, the setting nearest the estimate that gives the planned throughput.
+
 Slice
 -----
 
@@ -128,27 +130,27 @@ Port budgets
 
 Every budget applies to both directions of its link, ready and credit wires included. In ``shift`` every port is budgeted at 50% of 10 ns. Every input is driven by BUFx2_ASAP7_75t_L and every output drives 4 fF. Port delays count from the mean clock arrival at the registers.
 
-Every slice port is registered at both ends. A wire between a slice and a band runs up to about 200 um, and the slice's own budgets leave about 600 ps of the period for it: 200 ps inside the slice at each end, from the clock to the port or from the port to the flop, as the slice's input and output delays of 800 ps.
+Every slice port is registered at both ends. A wire between a slice and a band runs up to about 200 um. Each end register takes about 200 ps, which leaves 600 ps of the period for the path between them, and the slice's own budgets count 400 ps of it outside the slice: its inputs and outputs have delays of 400 ps in ``func``, and its scan ports 50% of the period.
 
 Test
 ----
 
-The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
+The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom: the slice's 3,216 flops give S = 12 chains of 268, and the top's 5,299 ``clk`` flops give 20 chains of 264 or 265, so N = 96 + 20 + 1 = 117. ``scan_in`` and ``scan_out`` bits 0 to 95 belong to the slices (12 for each), 96 to 115 to the top's ``clk`` chains and 116 to its ``reg_clk`` chain. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
 
 Floorplan
 ---------
 
-The slice is a 1:2 rectangle (width to height), so that two rows of four give a near-square top. At 53% starting utilization, 24,000 cells of about 0.125 um2 and 4,564 um2 of SRAM give (3,000 + 4,564) / 0.53 = 14,270 um2, about 85 x 170 um. Inside the slice data flows from south to north:
+The slice is a 1:2 rectangle (width to height), so that two rows of four give a near-square top. At 53% starting utilization, the synthesized 1,530 um2 of cells (with scan flops) and 4,565 um2 of SRAM give 11,500 um2, or 75.8 x 151.6 um. Rows come in steps of 2.16 um so that the value banks stand on the M4 track grid, and the nearest step gives 75.60 x 151.20 um and 53.3% at the start. The value bank (84 um), the load channel (270 pins on M4 with a quarter to spare and halos, 20.2 um) and the offset memories (42 um) make 146.2 um on the west edge, so the die is set by the area and not by the memories. Inside the slice data flows from south to north:
 
-* The three offset memories and the level memory sit in the lower half against the west and east edges.
+* The three offset memories and the level memory sit in the lower half against the west and east edges, in pairs that stand side by side with a gap of 5 um for the outer memory's pins (offset memories 0 and 1 on the west, offset memory 2 and the level memory on the east).
 * The two value banks sit in the upper half against the side edges.
 * Every SRAM's pins (all on one edge) face inward, so the macros on the west edge are mirrored.
 * The copier's crossbar lies between the value banks, under the beat pins on the north edge.
 * Load pins are on the west edge, beat pins on the north edge, and the command, status, clock, reset and scan pins on the south edge.
 
-The top places the slices in two rows of four, slices 0 to 3 in the south row and 4 to 7 in the north row, west to east, all in R0, with channels of 12 um between them. A north band holds the row assembler, a south band the dispatcher, the register port and the reset logic, a west band the page steering and the first feed-through stage, the central vertical channel the second stage and an east band the third. With bands of 20 um the top is 4 x 85 + 3 x 12 + 2 x 20 = 416 um wide and 2 x 170 + 12 + 2 x 20 = 392 um high, an aspect ratio of 1.06 against the limit of 1.2.
+The top places the slices in two rows of four, slices 0 to 3 in the south row and 4 to 7 in the north row, west to east, all in R0. The channels are the widest at or under 12 um that keep every slice on the site and track grids: 11.664 um between columns and 10.80 um between rows. A north band holds the row assembler, a south band the dispatcher, the register port and the reset logic, a west band the page steering and the first feed-through stage, the central vertical channel the second stage and an east band the third. The bands are 19.872 um (west and east) and 19.44 um (north and south) deep, so the top is 2 x 19.872 + 4 x 75.60 + 3 x 11.664 = 377.136 um wide and 2 x 19.44 + 2 x 151.20 + 10.8 = 352.080 um high, an aspect ratio of 1.071 against the limit of 1.2.
 
-The feed-through crosses two slices and a channel between stages, about 200 um on M6, or about 40 ps. No other unbuffered top wire runs over more than about 200 um. Feed-through bit i keeps one track height from the west pin to the east pin on M6. Rows in the vertical channels are shorter than the tap rule assumes, so a tap is placed in every channel row by script.
+The feed-through crosses two slices and a channel between stages, about 180 um on M6, or about 40 ps. No other unbuffered top wire runs over more than about 200 um. Feed-through bit i keeps one track height from the west pin to the east pin on M6. Rows in the vertical channels are shorter than the tap rule assumes, so a tap is placed in every channel row by script.
 
 Layers: slices route on M1 to M5, top signals on M1 to M7, and M8 and M9 carry power only.
 
@@ -161,6 +163,8 @@ Power
 -----
 
 Bumps lie over the whole block at 50 um pitch, VDD and VSS alternating. M9 (vertical) and M8 (horizontal) carry power only and are fed at the bumps. Via stacks from M8 land on the slices' M5 straps, which are the slices' power pins, at the same positions in every slice. Each stack blocks M6 and M7 tracks that the feed-through and the top's crossing wires need, so the strap pitch is the widest that meets the drop.
+
+The slice's M5 straps come in VDD and VSS pairs, 0.504 um wide, seven pairs across the slice at a pitch of 11.664 um from x = 2.700 um (VDD) and 3.708 um (VSS). The top lands its stacks on every pair at eight rows, y = 9.45 + 18.9 k um (k = 0 to 7), in every slice alike. Because the top's M8 straps come in VDD and VSS pairs, a VDD stack lands 1.5 um below its row and a VSS stack 1.5 um above it. The top's M8 straps come in pairs of 2.0 um straps on 19 rows (the slices' stack rows and the middle of each band and of the row channel), and its M9 straps are 8.0 um wide pairs on the bump columns. The 56 bumps (8 x 7) feed the M9 straps, and the analysis takes each bump as feed points along its strap under a 16 um pad.
 
 The static drop limit is 3% per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 2.4% at the workload's own power, shared as 1.6% for the top's grid (from the bumps to the stacks) and 0.8% inside the slice. The slice's own analysis is fed only at the stack positions on M5, so that its share includes the M5 run between stacks. For the analysis each SRAM counts as reading or writing every cycle at 1 GHz (256x128: 2.4 mW, 256x64: 1.5 mW, 256x32: 1.0 mW).
 

@@ -36,6 +36,16 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 11,760 die, 51.8% utilization
      - slice_floorplan.rst
+   * - slice-place-3
+     - ncg_slice
+     - placement
+     - +100.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 11,431 die, 53.3% utilization
+     - slice_floorplan.rst
    * - top-place-1
      - ncg
      - placement
@@ -45,4 +55,14 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - not run
      - 136,182 die
+     - top_floorplan.rst
+   * - top-place-2
+     - ncg
+     - placement
+     - +41.6 (+52.3 on global routes)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 132,783 die
      - top_floorplan.rst

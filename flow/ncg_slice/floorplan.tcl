@@ -44,11 +44,10 @@ set load_pins [llength [get_ports load_*]]
 set load_channel [expr {1.25 * $load_pins * $m4_pitch + 2 * $halo}]
 set column_height [expr {max([height_of $offset0], [height_of $offset2]) + $load_channel + [height_of $bank0]}]
 
-# rows come in steps of eight (2.16 um), so that the value banks stand on the M4 track grid
+# rows come in steps of eight (2.16 um), so that the value banks stand on the M4 track grid, and the nearest step to the area is taken
 set row_height 0.27
 set site_width 0.054
-set height [expr {max($height_by_area, $column_height)}]
-set rows [expr {8 * int(ceil($height / $row_height / 8))}]
+set rows [expr {max(8 * int(round($height_by_area / $row_height / 8)), 8 * int(ceil($column_height / $row_height / 8)))}]
 set sites [expr {int(round($rows * $row_height / 2.0 / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
