@@ -33,4 +33,8 @@ The specification's outline of 85 x 170 um rests on 24,000 cells. At 9,229 cells
 
 Run slice-place-2 rounded the height up to the next step of 2.16 um (153.36 um), which left 51.8%. Run slice-place-3 takes the nearest step instead, 151.20 um, which still holds the west column and gives 53.3%.
 
+.. image:: ncg_slice_placed.png
+   :width: 250
+   :alt: The placed slice of run slice-place-3
+
 The worst placed paths in slice-place-3 are the mapper's rows-outside-page compare and the level decoder's running offsets, both with more than 50 ps to spare. The floorplan check passes every item, and the early sign-off passes its lock, tap, exception, constraint and SDC checks. Clock tree, routing and hold were not run.

@@ -33,6 +33,10 @@ Run top-place-1 placed the top on the slice of run slice-place-2 (76.68 x 153.36
 
 The die is 2 x 19.872 + 4 x 75.60 + 3 x 11.664 = 377.136 um wide and 2 x 19.44 + 2 x 151.20 + 10.8 = 352.080 um high, an aspect ratio of 1.071. Every channel row holds a tap: the floorplan script checks the 3,392 channel rows and found none without one after the tap placement. The top synthesizes to 12,905 cells of its own logic and places 27,583 cells besides the eight slices (the difference is mostly repeaters on the long wires to and from the slices) and 13,001 taps and end caps. The top has 5,299 ``clk`` flops, so it needs 18 chains of at most 300 flops. With 10% headroom it has 20, of 264 or 265 flops, and one ``reg_clk`` chain.
 
+.. image:: ncg_placed.png
+   :width: 400
+   :alt: The placed top of run top-place-2
+
 Placed timing at SS met with 41.6 ps to spare on the placer's estimate and 52.3 ps on global routes (48.2 and 62.3 ps in top-place-1). The worst paths are slice scan outputs to the south edge (500 ps port budget in ``func``) and the register port's counters. The long register-to-register wires have room (figures of top-place-1):
 
 .. list-table::

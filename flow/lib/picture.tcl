@@ -8,4 +8,5 @@ foreach net [[ord::get_db_block] getNets] {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
-save_image -resolution 0.1 $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE)
