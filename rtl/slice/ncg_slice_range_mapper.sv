@@ -301,10 +301,21 @@ module ncg_slice_range_mapper
 
   assign busy = (command_count != 2'd0) | mapping | (issue_waiting != 2'b00) | (loop_waiting != 2'b00) | (job_waiting != 2'b00);
 
+  // checks start at a reset edge after the first, because before it the units' state is arbitrary
+  logic first_edge_done = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_edge_done <= 1'b1;
+    if (first_edge_done && !rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the step count is the number of cycles since the take, so this bounds the walk at eight cycles
   // and leaves the leaf range and every start value ready within nine
   property walk_latency;
-    @(posedge clk) disable iff (!rst_n) mapping & (step == 3'(LAST_STEP)) |-> finish;
+    @(posedge clk) disable iff (!rst_n || !checks_armed) mapping & (step == 3'(LAST_STEP)) |-> finish;
   endproperty
   assert property (walk_latency);
 

@@ -59,11 +59,22 @@ module ncg_beat_mirror #(
     end
   end
 
+  // checks start at a reset edge after the first, because before it the units' state is arbitrary
+  logic first_edge_done = 1'b0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && pull) begin
+    first_edge_done <= 1'b1;
+    if (first_edge_done && !rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && pull) begin
       assert (nonempty) else $error("beat pulled that was not announced");
     end
-    if (rst_n && announce) begin
+    if (checks_armed && rst_n && announce) begin
       assert (count_after_announce <= (PTR_WIDTH+1)'(DEPTH)) else $error("more beats announced than the slice holds");
     end
   end

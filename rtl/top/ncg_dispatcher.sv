@@ -230,10 +230,21 @@ module ncg_dispatcher (
     end
   end
 
+  // checks start at a reset edge after the first, because before it the units' state is arbitrary
+  logic first_edge_done = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_edge_done <= 1'b1;
+    if (first_edge_done && !rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a load never finishes on a slice more often than it started
   for (genvar s = 0; s < 8; s++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n && load_done[s]) begin
+      if (checks_armed && rst_n && load_done[s]) begin
         assert (loads_finished[s] != loads_started[s]) else $error("load finished on slice %0d with none in progress", s);
       end
     end

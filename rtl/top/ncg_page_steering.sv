@@ -263,13 +263,24 @@ module ncg_page_steering (
     end
   end
 
+  // checks start at a reset edge after the first, because before it the units' state is arbitrary
+  logic first_edge_done = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_edge_done <= 1'b1;
+    if (first_edge_done && !rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ordering rule at the first beat of every load
   always_ff @(posedge clk) begin
-    if (rst_n && send && head_first) begin
+    if (checks_armed && rst_n && send && head_first) begin
       assert (target_count != 0 && requests_finished[head_slice] == target[target_read_ptr])
         else $error("load to slice %0d sent ahead of an older request", head_slice);
     end
-    if (rst_n && send) begin
+    if (checks_armed && rst_n && send) begin
       assert (outstanding[head_slice] < OUTSTANDING_WIDTH'(LOAD_CREDITS))
         else $error("load beat sent to slice %0d without credit", head_slice);
     end

@@ -370,9 +370,20 @@ module ncg_row_assembler (
   assign out_valid = out_valid_q && port_rst_n;
   assign beat_sent = out_valid_q;
 
+  // checks start at a reset edge after the first, because before it the units' state is arbitrary
+  logic first_edge_done = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    first_edge_done <= 1'b1;
+    if (first_edge_done && !rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // lanes filled from lane 0 in ascending column order
   always_ff @(posedge clk) begin
-    if (rst_n && out_valid_q) begin
+    if (checks_armed && rst_n && out_valid_q) begin
       for (int i = 1; i < 4; i++) begin
         if (out_lane[16*i + INFO_FILLED]) begin
           assert (out_lane[16*(i-1) + INFO_FILLED]) else $error("lane %0d filled after an empty lane", i);
