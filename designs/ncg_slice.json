@@ -51,7 +51,18 @@
     "seconds": 10,
     "instance": "dut.g_slice[0].slice",
     "plusargs": [
-      "+test=workload"
+      "+test=levels +seed=1",
+      "+test=levels +seed=2",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=order +seed=1",
+      "+test=fullpage +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=registers +seed=1",
+      "+test=flat_rate +seed=1",
+      "+test=workload +seed=1",
+      "+test=stress +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

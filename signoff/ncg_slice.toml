@@ -57,3 +57,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no reset synchronizer for scan_mode to hold released; the port keeps the slice's scan interface as the Tegu-NCG interface document gives it"

@@ -9,6 +9,13 @@ read_physical $macros
 read_timing $corner $macros
 read_db $::env(DB)
 
+# a routed block brings its extracted wires and its built tree
+set routed [info exists ::env(SPEF)]
+if {$routed} {
+    set ::clock_tree_built 1
+    read_spef $::env(SPEF)
+}
+
 # constraints without port drivers
 # The driving cells name the slow library, and the model would count them into every arc at every corner.
 file mkdir $views
@@ -20,12 +27,14 @@ foreach line [split [read $source] \n] {
 close $source
 close $kept
 read_sdc $views/${block}_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {!$routed} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # One corner per session, so that every view keeps its own clock-to-output.
 write_timing_model -library_name ${block}_$corner $views/${block}_$corner.lib
 
-# A block that is not routed yet leaves its layers open but for the power straps, so the abstract closes every
-# layer that it uses over the whole outline.
+# The abstract closes every layer that the block uses over the whole outline, also where a block that is not
+# routed yet leaves a layer open but for the power straps.
 write_abstract_lef -bloat_occupied_layers $views/$block.lef

@@ -12,16 +12,24 @@ proc read_physical {macros} {
     }
 }
 
-proc read_timing {corner macros} {
+proc read_timing {corner macros args} {
     global nldm
-    read_liberty $nldm/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    read_liberty {*}$args $nldm/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
     foreach flavour {LVT RVT SLVT} {
-        read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$args $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
         foreach group {AO OA SIMPLE} {
-            read_liberty $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$args $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
         }
     }
     foreach macro $macros {
-        read_liberty $nldm/$macro.lib
+        read_liberty {*}$args $nldm/$macro.lib
+    }
+}
+
+# the memories have a typical view only, which every corner reads
+proc read_corners {corners macros} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_timing $corner $macros -corner $corner
     }
 }

@@ -1,7 +1,11 @@
-proc open_stage {stage} {
+proc open_stage {stage {corners SS}} {
     global block build macros
     read_physical $macros
-    read_timing SS $macros
+    if {[llength $corners] > 1} {
+        read_corners $corners $macros
+    } else {
+        read_timing $corners $macros
+    }
     read_db $build/$stage.odb
 }
 

@@ -93,18 +93,41 @@ set_io_pin_constraint -pin_names [port_names {rst_n cmd_* stat_* scan_en scan_mo
 proc on_m5_track {x} {
     expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}
 }
+
+# the grid's strap pairs run the whole height, so pins on the north and south edges keep clear of them: a pin
+# over a strap can only be left by a via, and such vias on neighbouring tracks break the cut spacing
+lassign [strap_pairs $die_width] first_strap strap_pitch pairs
+set strap_columns {}
+set excluded {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [expr {$first_strap + $pair * $strap_pitch}]
+    set column [list [expr {$x - 0.6}] [expr {$x + 1.6}]]
+    lappend strap_columns $column
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[join $column -]
+    }
+}
+proc off_straps {x} {
+    global strap_columns
+    foreach column $strap_columns {
+        lassign $column low high
+        if {$x > $low && $x < $high} { return [expr {$x - $low < $high - $x ? $low : $high}] }
+    }
+    return $x
+}
+
 # the clock enters at the middle of the south edge, where the top's tree ends
-place_pin -pin_name clk -layer M5 -location [list [on_m5_track [expr {$die_width / 2}]] 0] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [on_m5_track [off_straps [expr {$die_width / 2}]]] 0] -force_to_die_boundary
 
 # each scan chain fills one strip of the core, north and back, so its two pins sit at the foot of the strip
 set chains [llength [get_ports scan_in*]]
 set strip [expr {($south_high - $south_low) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set left [expr {$south_low + $chain * $strip}]
-    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [on_m5_track [expr {$left + 0.3 * $strip}]] 0] -force_to_die_boundary
-    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [on_m5_track [expr {$left + 0.7 * $strip}]] 0] -force_to_die_boundary
+    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [on_m5_track [off_straps [expr {$left + 0.3 * $strip}]]] 0] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [on_m5_track [off_straps [expr {$left + 0.7 * $strip}]]] 0] -force_to_die_boundary
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 save_stage 2_floorplan

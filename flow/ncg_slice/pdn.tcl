@@ -15,10 +15,7 @@ set die_width [um [[$design getDieArea] dx]]
 set die_height [um [[$design getDieArea] dy]]
 set strap_width 0.504
 set strap_gap 0.504
-set m5_pitch 0.048
-set first_strap 2.700
-set pairs [expr {int(round(($die_width - 2 * $first_strap) / 10.8)) + 1}]
-set strap_pitch [expr {$m5_pitch * floor(($die_width - 2 * $first_strap) / ($pairs - 1) / $m5_pitch)}]
+lassign [strap_pairs $die_width] first_strap strap_pitch pairs
 
 define_pdn_grid -name core -voltage_domains CORE -pins M5 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
