@@ -48,6 +48,9 @@ slice-early: slice-place
 slice-equiv: slice-place
 	$(call equivalence,ncg_slice,$(SLICE)/synth/files.f,$(SLICE)/4_place.v,$(SLICE)/equiv)
 
+# own checks
+include flow/checks.mk
+
 # slice back end
 include flow/ncg_slice/backend.mk
 

@@ -47,4 +47,4 @@ Test
 Neighbouring scan engine
 ------------------------
 
-The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three register stages. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine and in every mode.
+The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three register stages. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. Its flops are on the scan chains, so the bus does not pass while the engine shifts scan data, and the chip's test mode must allow for that.

@@ -251,7 +251,7 @@ The engine holds a count of output credits, which is 0 after a core reset. Each 
 Feed-through
 ~~~~~~~~~~~~
 
-``ft_out_data`` and ``ft_out_ctrl`` are ``ft_in_data`` and ``ft_in_ctrl`` after exactly three ``clk`` register stages, in every mode and through either reset. The stages have no reset and no clock gate.
+``ft_out_data`` and ``ft_out_ctrl`` are ``ft_in_data`` and ``ft_in_ctrl`` after exactly three ``clk`` register stages, in functional mode and through either reset. The stages have no reset and no clock gate. Their flops are scan flops like every other, so during scan shift the bus carries chain data instead.
 
 Page format
 -----------

@@ -107,6 +107,8 @@ Clocks and modes
      - 10 ns
      - Scan shift, with ``scan_en`` and ``scan_mode`` high
 
+Cells are LVT wherever timing allows, flops and clock buffers always. SLVT cells may serve the paths that need them, at most 25% of all cells.
+
 Timing is signed off at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV on cells and nets, 10% on the SRAMs (which have a typical view only), and an uncertainty of 30 ps for setup and 8 ps for hold. ``clk`` and ``reg_clk`` are asynchronous, and every path between them passes a two-flop synchronizer or is held data qualified by one.
 
 Port budgets
