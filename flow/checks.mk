@@ -94,3 +94,10 @@ own-checks-bad:
 	@$(call must_fail,flat,$(call flat_timing,$(SLICE)/4_place.v,$(BAD)/missing.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,none,bad_),missing.v does not exist)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py ir $(BAD)/ir --top 1.2 --at-slices 1.6 --slice 0.9
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
+
+# drop maps of each level's last sign-off run, at the workload's own power
+.PHONY: ir-maps
+ir-maps:
+	@for level in ncg_slice ncg; do for net in VDD VSS; do \
+		python3 -B signoff/checks/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 runs/ir_$${level}_$$net.png --pixel 0.5 || exit 1; \
+	done; done

@@ -99,3 +99,14 @@ The global routes of slice-route-4 exceed the derated capacity on 30 gcell edges
 .. image:: ncg_slice_routed.png
    :width: 250
    :alt: The routed slice of run slice-route-4
+
+IR maps
+-------
+
+The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run slice-signoff-3, at the workload's own power, with red at each rail's worst drop (4.67 mV on VDD and 5.33 mV on VSS at 0.7 V). The slice's analysis is fed only at the top's stack points on the M5 straps.
+
+.. image:: ir_ncg_slice_VDD.png
+   :alt: Static drop on VDD of the slice
+
+.. image:: ir_ncg_slice_VSS.png
+   :alt: Static drop on VSS of the slice
