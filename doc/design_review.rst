@@ -127,4 +127,4 @@ Second review
      - An asynchronously asserted reset drops ``out_valid`` and ``reg_ack`` at any time, inside the receivers' setup windows.
      - high
      - Both edges of each reset are synchronized, so port masks and the logic behind them change only at clock edges, and a minimum reset pulse is specified.
-     - ``test=core_reset`` and ``test=registers``: resets asserted between edges, with every port output checked to change only after an edge of its clock.
+     - Every run checks that ``req_ready``, ``page_ready``, the ``out_*`` and ``ft_out_*`` ports change only at a rising edge of ``clk`` and ``reg_ack`` only at one of ``reg_clk``. ``test=core_reset`` drops ``rst_n`` at 0.3, 0.7 and 0.9 of the period with the ports busy, and ``test=registers`` drops ``reg_rst_n`` at 0.3 and 0.7 of its period.

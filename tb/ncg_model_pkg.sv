@@ -363,8 +363,11 @@ package ncg_model_pkg;
     // kind 0 is a normal load, 1 has a bad width code, 2 carries dropped beats and 3 starts without a descriptor
     function void build(int kind);
       load_beat_t body[$];
+      load_beat_t grouped[$];
       load_beat_t b;
       logic [255:0] data;
+      int order[$];
+      int region_next;
       int position;
       int levels;
 
@@ -385,11 +388,28 @@ package ncg_model_pkg;
           data[8 * k +: 8] = page.value[32 * a + k];
         body.push_back(beat(REGION_VALUES, a, data));
       end
-      for (int i = body.size() - 1; i > 0; i--) begin
-        position = int'($urandom_range(i));
-        b = body[i];
-        body[i] = body[position];
-        body[position] = b;
+      // regions after the descriptor come in any order, beat by beat or region by region
+      if ($urandom_range(1) == 0) begin
+        for (int i = body.size() - 1; i > 0; i--) begin
+          position = int'($urandom_range(i));
+          b = body[i];
+          body[i] = body[position];
+          body[position] = b;
+        end
+      end else begin
+        for (int region = 1; region <= REGION_VALUES; region++)
+          order.push_back(region);
+        for (int i = order.size() - 1; i > 0; i--) begin
+          position = int'($urandom_range(i));
+          region_next = order[i];
+          order[i] = order[position];
+          order[position] = region_next;
+        end
+        foreach (order[k])
+          foreach (body[i])
+            if (body[i].region == 3'(order[k]))
+              grouped.push_back(body[i]);
+        body = grouped;
       end
 
       if (kind == 2) begin

@@ -125,6 +125,8 @@ module ncg_tb;
 
   // state shared by the drivers, the monitor and the scenarios
 
+  realtime clk_rise_ns = 0.0;
+  realtime reg_clk_rise_ns = 0.0;
   bit rst_sampled_previous = 1'b1;
   int edges_low = 0;
   int edges_high = 0;
@@ -169,6 +171,9 @@ module ncg_tb;
   page_item_t page_pending[$];
   page_item_t page_now;
   ncg_load loads[$];
+  longint load_first_cycle[$];
+  longint load_last_cycle[$];
+  int loads_ending [8] = '{default: 0};
   bit page_pause = 0;
   int page_gap_pct = 0;
   bit page_taken = 0;
@@ -252,6 +257,7 @@ module ncg_tb;
     request_t request;
     logic [527:0] ft_now;
 
+    clk_rise_ns = $realtime;
     cycle++;
     if (cycle > cycle_limit)
       fail("watchdog: cycle limit reached");
@@ -360,12 +366,18 @@ module ncg_tb;
       if (running && page_now.first && !page_presented) begin
         page_presented = 1;
         last_present_cycle = cycle;
+        load_first_cycle[page_now.load_id] = cycle;
         present_load(page_now.load_id);
       end
       if (page_ready === 1'b1) begin
         if (!running)
           fail("page beat accepted in reset");
         page_taken = 1;
+        if (page_now.beat.last) begin
+          load_last_cycle[page_now.load_id] = cycle;
+          if (model_page[page_now.beat.slice] == loads[page_now.load_id].page)
+            loads_ending[page_now.beat.region]++;
+        end
       end
     end
 
@@ -377,6 +389,28 @@ module ncg_tb;
     end
     ft_history[cycle % 4] = {ft_in_ctrl, ft_in_data};
   end
+
+  // port outputs change only at a rising edge of their own clock, also when a reset falls between edges
+  task automatic check_edge(string port, bit register_clock);
+    realtime since;
+    string clock_name;
+    if (register_clock) begin
+      since = $realtime - reg_clk_rise_ns;
+      clock_name = "reg_clk";
+    end else begin
+      since = $realtime - clk_rise_ns;
+      clock_name = "clk";
+    end
+    if ($realtime > 0.0 && since != 0.0)
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of %s", port, since, clock_name));
+  endtask
+
+  always @(req_ready) check_edge("req_ready", 0);
+  always @(page_ready) check_edge("page_ready", 0);
+  always @(out_valid) check_edge("out_valid", 0);
+  always @(out_data or out_lane or out_tag) check_edge("out_data, out_lane or out_tag", 0);
+  always @(ft_out_data or ft_out_ctrl) check_edge("ft_out_data or ft_out_ctrl", 0);
+  always @(reg_ack) check_edge("reg_ack", 1);
 
   // drivers, all on the falling edge
 
@@ -481,6 +515,7 @@ module ncg_tb;
   bit reg_background_done = 0;
 
   always @(posedge reg_clk) begin : register_monitor
+    reg_clk_rise_ns = $realtime;
     reg_ack_sampled = reg_ack === 1'b1;
     reg_rdata_sampled = reg_rdata;
     reg_core_low_edges = rst_n === 1'b0 ? reg_core_low_edges + 1 : 0;
@@ -621,6 +656,8 @@ module ncg_tb;
     load = new(page, slice);
     load.build(kind);
     loads.push_back(load);
+    load_first_cycle.push_back(-1);
+    load_last_cycle.push_back(-1);
     foreach (load.beats[i]) begin
       item.beat = load.beats[i];
       item.load_id = loads.size() - 1;
@@ -720,8 +757,22 @@ module ncg_tb;
     return make_request(base_row + 20'(r0), count, mask);
   endfunction
 
+  // a request waits through the release and out_credit pulses at edges K-1 and K, so one beat follows
+  task automatic check_release();
+    wait_cycles(K + 160);
+    if (first_accept_edge != K)
+      fail($sformatf("first request after the core reset accepted at edge %0d, expected edge %0d",
+                     first_accept_edge, K));
+    if (beats_after_release != 1)
+      fail($sformatf("%0d output beats after credits at edges K-1 and K, expected 1", beats_after_release));
+    dr6_armed = 0;
+    credits_on();
+  endtask
+
   // core reset in traffic. variant 0 reads and variant 1 writes a register across it, and variant 2
   // is a minimum pulse with a read raised just before it and a load first presented at edge K.
+  // rst_n falls 0.3, 0.7 and 0.9 of a period after a rising edge of clk, in variant 0 in a cycle in
+  // which a request is taken and in variant 1 in one with page_ready and out_valid high.
   task automatic core_reset(int variant);
     int waited;
     int done_before;
@@ -731,9 +782,10 @@ module ncg_tb;
 
     beats_before = beats_total;
     if (variant != 2) begin
+      credits_on();
       waited = 0;
       while (!(beats_total >= beats_before + 150 && page_in_load && !page_now.first && load_beats_left() >= 8 && expected.size() > 0 &&
-               req_valid)) begin
+               req_valid && (variant == 0 ? req_ready === 1'b1 : page_ready === 1'b1 && out_valid === 1'b1))) begin
         if (page_link_idle())
           push_load(new_page($urandom_range(3), $urandom_range(4), traffic_row, 255), $urandom_range(7));
         if (req_pending.size() < 2)
@@ -767,9 +819,8 @@ module ncg_tb;
       wait_cycles(2);
     end
 
-    // 0.3 of a period after the edge at which the condition held
     done_before = resets_done;
-    #(period_ns * 0.05);
+    #(clk_rise_ns + period_ns * (variant == 0 ? 0.3 : (variant == 1 ? 0.7 : 0.9)) - $realtime);
     rst_n = 1'b0;
     low_start = $realtime;
     while (resets_done == done_before)
@@ -820,15 +871,7 @@ module ncg_tb;
     @(negedge clk);
     #(period_ns * 0.1);
     rst_n = 1'b1;
-
-    wait_cycles(K + 160);
-    if (first_accept_edge != K)
-      fail($sformatf("first request after the core reset accepted at edge %0d, expected edge %0d",
-                     first_accept_edge, K));
-    if (beats_after_release != 1)
-      fail($sformatf("%0d output beats after credits at edges K-1 and K, expected 1", beats_after_release));
-    dr6_armed = 0;
-    credits_on();
+    check_release();
 
     waited = 0;
     while (!reg_background_done) begin
@@ -1009,19 +1052,25 @@ module ncg_tb;
     check_status_idle();
     check_counters();
     $display("%0d register reads during traffic", background_count);
+    if (loads_ending[1] + loads_ending[2] + loads_ending[3] == 0 || loads_ending[REGION_LEVEL] == 0 ||
+        loads_ending[REGION_VALUES] == 0)
+      fail("no valid page from a load ending on each of an offset, a level-entry and a value beat");
   endtask
 
-  // a request accepted in the cycle a load is first presented is the older one
-  task automatic same_cycle(int slice, logic [7:0] mask, logic [19:0] base_row, int offset);
+  // a request accepted in the cycle a load is first presented is the older one. with the output held,
+  // the request stalls in the middle of its reads and the load waits the whole time.
+  task automatic same_cycle(int slice, logic [7:0] mask, logic [19:0] base_row, int offset, bit hold_output = 0);
     ncg_page page;
     page = new_page($urandom_range(3), $urandom_range(4), base_row, 255);
     wait_quiet();
+    if (hold_output)
+      credit_mode = 0;
     req_gap_pct = 0;
     page_gap_pct = 0;
     req_pause = 1;
     page_pause = 1;
     push_load(page, slice);
-    push_request(base_row + 20'($urandom_range(150)), 1 + int'($urandom_range(60)), mask);
+    push_request(base_row + 20'($urandom_range(150)), hold_output ? 100 : 1 + int'($urandom_range(60)), mask);
     settle();
     if (offset <= 0)
       req_pause = 0;
@@ -1039,6 +1088,64 @@ module ncg_tb;
     if (offset != 0 && last_accept_cycle - last_present_cycle != longint'(offset))
       fail($sformatf("request accepted at cycle %0d, load first presented at %0d, expected %0d apart",
                      last_accept_cycle, last_present_cycle, offset));
+    if (hold_output) begin
+      wait_cycles(1000);
+      credits_on();
+    end
+    wait_quiet();
+  endtask
+
+  // load L1 to the older slice is in progress when request R for both slices is accepted, and L2's
+  // first beat to the newer slice is presented in the cycle after L1's last beat enters the skid register.
+  // R waits for L1 alone and sees its page, and L2 waits for R, which sees the newer slice's old page.
+  task automatic between_loads(int older_slice, int newer_slice, bit hold_output, logic [19:0] base_row);
+    int first_load;
+    int waited;
+    longint accepted_before;
+    longint request_cycle;
+
+    wait_quiet();
+    req_gap_pct = 0;
+    page_gap_pct = 0;
+    req_pause = 1;
+    if (hold_output)
+      credit_mode = 0;
+    push_request(base_row + 20'($urandom_range(100)), 100 + int'($urandom_range(55)),
+                 8'((1 << older_slice) | (1 << newer_slice)));
+    push_load(new_page($urandom_range(3), $urandom_range(4), base_row, 255), older_slice);
+    first_load = loads.size() - 1;
+    push_load(new_page($urandom_range(3), $urandom_range(4), base_row, 255), newer_slice);
+
+    waited = 0;
+    while (load_first_cycle[first_load] < 0) begin
+      wait_cycles(1);
+      if (++waited > 1000)
+        fail("first load of the pair not presented");
+    end
+    accepted_before = accepts_total;
+    req_pause = 0;
+    waited = 0;
+    while (accepts_total == accepted_before) begin
+      wait_cycles(1);
+      if (++waited > 1000)
+        fail("request between two loads not accepted");
+    end
+    request_cycle = last_accept_cycle;
+    waited = 0;
+    while (load_first_cycle[first_load + 1] < 0) begin
+      wait_cycles(1);
+      if (++waited > 20000)
+        fail("second load of the pair not presented");
+    end
+    if (!(load_first_cycle[first_load] < request_cycle && request_cycle < load_last_cycle[first_load]))
+      fail($sformatf("request accepted at cycle %0d, outside the first load (cycles %0d to %0d)", request_cycle,
+                     load_first_cycle[first_load], load_last_cycle[first_load]));
+    if (load_first_cycle[first_load + 1] != load_last_cycle[first_load] + 1)
+      fail($sformatf("second load presented at cycle %0d, first load's last beat taken at %0d", load_first_cycle[first_load + 1],
+                     load_last_cycle[first_load]));
+    if (hold_output)
+      wait_cycles(2000);
+    credits_on();
     wait_quiet();
   endtask
 
@@ -1081,27 +1188,15 @@ module ncg_tb;
     // same cycle, one cycle before and one after
     same_cycle(4, 8'h10, base_row, 0);
     same_cycle(0, 8'hFF, base_row, 0);
+    same_cycle(5, 8'h60, base_row, 0, 1);
     same_cycle(7, 8'hC1, base_row, 0);
     same_cycle(3, 8'h0C, base_row, 1);
     same_cycle(3, 8'h08, base_row, -1);
 
-    // a request caught between a load to slice 1 and a load to slice 0
-    page_gap_pct = 70;
-    credit_mode = 0;
-    push_load(new_page($urandom_range(3), $urandom_range(4), base_row, 255), 1);
-    waited = 0;
-    while (!page_in_load) begin
-      wait_cycles(1);
-      if (++waited > 1000)
-        fail("load did not start");
-    end
-    push_request(base_row + 20'($urandom_range(100)), 100, 8'h03);
-    wait_cycles(2);
-    push_load(new_page($urandom_range(3), $urandom_range(4), base_row, 255), 0);
-    wait_cycles(3000);
-    credits_on();
-    page_gap_pct = 0;
-    wait_quiet();
+    // a request caught between two loads, with the output held and running
+    between_loads(0, 1, 1, base_row);
+    between_loads(1, 0, 0, base_row);
+    between_loads(6, 2, 1, base_row);
 
     // the same slice twice around one request
     page_gap_pct = 50;
@@ -1275,6 +1370,7 @@ module ncg_tb;
     logic [19:0] base_row;
     logic [31:0] data;
     logic [7:0] busy_care;
+    int waited;
 
     base_row = 20'($urandom_range(20'hF_0000, 20'h0_0100));
 
@@ -1366,7 +1462,8 @@ module ncg_tb;
     push_load(new_page(1, 2, base_row, 255), 1);
     wait_cycles(300);
     reg_open(1, ADDR_COLUMN_ENABLE, 32'h0000_007A);
-    #12;
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.3);
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     #80;
@@ -1384,7 +1481,8 @@ module ncg_tb;
 
     // another reg_rst_n with nothing open, then an access at once
     wait_cycles(200);
-    @(negedge reg_clk);
+    @(posedge reg_clk);
+    #(reg_period_ns * 0.7);
     reg_rst_n = 1'b0;
     #60;
     @(posedge reg_clk);
@@ -1397,6 +1495,32 @@ module ncg_tb;
     reg_close(data);
     if (data !== ID_VALUE)
       fail($sformatf("ID after reg_rst_n reads %h", data));
+
+    // reg_rst_n while reg_ack is high, which then falls at the second or third edge of reg_clk.
+    // reg_req stays high until then, so that only the reset can drop reg_ack.
+    reg_open(0, ADDR_ID, 32'd0);
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #1;
+      if (++waited > 500)
+        fail("no reg_ack for the read before reg_rst_n");
+    end while (!reg_ack_sampled);
+    #(reg_clk_rise_ns + reg_period_ns * 0.3 - $realtime);
+    reg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      @(posedge reg_clk);
+      #1;
+      if (edge_count == 1 && reg_ack !== 1'b1)
+        fail("reg_ack fell at the first edge of reg_clk after reg_rst_n fell");
+      if (edge_count == 3) begin
+        if (reg_ack !== 1'b0)
+          fail("reg_ack still high at the third edge of reg_clk after reg_rst_n fell");
+        reg_req = 1'b0;
+      end
+    end
+    reg_rst_n = 1'b1;
+    reg_lock = 0;
 
     credits_on();
     wait_quiet();
@@ -1517,7 +1641,13 @@ module ncg_tb;
     if (test_name == "stress")
       cycle_limit = 60000;
 
+    // power-up reset, with the release checks of a core reset and a request of eight error headers
     next_tag = int'($urandom_range(255));
+    credit_mode = 0;
+    dr6_armed = 1;
+    while (!reset_seen)
+      settle();
+    push_request(20'($urandom), 1 + int'($urandom_range(40)), 8'hFF);
     #100;
     @(posedge reg_clk);
     #1;
@@ -1525,8 +1655,10 @@ module ncg_tb;
     @(negedge clk);
     #(period_ns * 0.1);
     rst_n = 1'b1;
-    while (!running)
-      settle();
+    check_release();
+    wait_quiet();
+    if (beats_after_release != 2)
+      fail($sformatf("%0d output beats after the power-up reset, expected 2", beats_after_release));
 
     case (test_name)
       "levels": test_levels();
@@ -1547,6 +1679,8 @@ module ncg_tb;
              loads.size(), resets_done);
     $display("lanes checked: %0d headers (%0d in error), %0d level, %0d value, %0d with row end", lanes_of_kind[0],
              error_lanes, lanes_of_kind[1], lanes_of_kind[2], row_end_lanes);
+    $display("valid pages by the region of the load's last beat: %0d offsets, %0d level entries, %0d values",
+             loads_ending[1] + loads_ending[2] + loads_ending[3], loads_ending[REGION_LEVEL], loads_ending[REGION_VALUES]);
     if (!failed)
       $display("BENCH PASS");
     $finish;

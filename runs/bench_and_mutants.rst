@@ -1,0 +1,31 @@
+Testbench and mutants
+=====================
+
+A clock-gate model
+------------------
+
+The first full run of the testbench failed ``test=core_reset +seed=1`` with one output beat repeated::
+
+    BENCH FAIL output beat differs from the model (test core_reset, cycle 26771, 26770.5 ns)
+
+Lane 0 carried page bytes 2800 to 2815 again, the data of the column's beat three cycles earlier, and the next beat was right. Seeds 7, 8, 10 and 13 failed the same way, each time 1.5 to 4 cycles after ``reg_req`` rose while ``clk`` was high. The register port reads ``reg_req`` only through its synchronizer, so the RTL gave no path for it. The testbench's model of the clock-gate cell updated its latch with a nonblocking assignment, and the simulator then missed a gated edge when a ``reg_clk`` event fell in the high phase of ``clk``, so the output registers kept their old beat while ``out_valid`` rose. With a blocking update in the latch, all five seeds pass, and so do all runs since.
+
+Review case of the reset at the ports
+-------------------------------------
+
+Every run checks that the ports of each clock change only at that clock's rising edge. The check was seen to fail on copies of the RTL where ``req_ready`` or ``out_valid`` was gated by the raw ``rst_n`` (``req_ready changed 0.300 ns after the last rising edge of clk``) or ``reg_ack`` by the raw ``reg_rst_n`` (``reg_ack changed 3.004 ns after the last rising edge of reg_clk``). The power-up check of the credit edges failed on a copy whose output credit count had no reset, and the ordering runs failed on copies where a request accepted in the cycle of a load's first presentation was not the older one, or waited for every load in progress.
+
+Survivors
+---------
+
+Sign-off's mutant check on the top (``--only bench,mutants``) caught 29 of 30 mutants over all modules and 19 of 20 in control logic. Two mutants survive, and neither can be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``ncg_slice_load_port.sv:143``, ``held_valid`` stuck at 1 in ``held_valid & level_beat``
+     - ``level_beat`` already holds ``load_open``, so the extra write happens only in gaps inside a load after a level-entry beat. It rewrites word 4a with the data that word already holds, and no level read can fall in a load by the ordering rules. A copy of the RTL with counters saw the extra write in 1,423 cycles over the twelve runs, with no level read in those cycles and never a different word.
+   * - ``ncg_slice_output_fifo.sv:51``, ``!rst_n`` stuck at 0 in the enable of a FIFO entry's clock gate
+     - The entry then keeps its old data through reset. Both pointers reset to 0 and only announced beats are pulled, so the first beat after reset overwrites the entry before any pull reads it, and the sideband register is reset.
