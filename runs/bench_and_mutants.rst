@@ -29,3 +29,8 @@ Sign-off's mutant check on the top (``--only bench,mutants``) caught 29 of 30 mu
      - ``level_beat`` already holds ``load_open``, so the extra write happens only in gaps inside a load after a level-entry beat. It rewrites word 4a with the data that word already holds, and no level read can fall in a load by the ordering rules. A copy of the RTL with counters saw the extra write in 1,423 cycles over the twelve runs, with no level read in those cycles and never a different word.
    * - ``ncg_slice_output_fifo.sv:51``, ``!rst_n`` stuck at 0 in the enable of a FIFO entry's clock gate
      - The entry then keeps its old data through reset. Both pointers reset to 0 and only announced beats are pulled, so the first beat after reset overwrites the entry before any pull reads it, and the sideband register is reset.
+
+The slice's own check
+---------------------
+
+The slice's configuration first ran the workload alone, and its mutant check caught 21 of 30 (run slice-signoff-3): the range mapper's page-end and child-step mutants, ``stat_busy`` and the load port's offset writes were never exercised. With all twelve runs and the armed assertions, a run of the function checks on the slice (``--only lock,design,bench,gatesim,coverage,mutants``) passed bench, coverage, gate simulation and both mutant bars. Two slice mutants survive it: ``ncg_slice_level_decoder.sv:239`` (a mask bit of the raw word queue inverted in the row-end term) and ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 in the step counter's update). Neither has a test that shows it yet.

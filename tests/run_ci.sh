@@ -23,7 +23,7 @@ step() {
     grep -E '^(PASS|FAIL|SIGNOFF|figures:|floorplan check|equivalence:)' "build/ci/$name.log" | head -n 40
 }
 
-step function signoff run signoff/ncg.toml --only lock,design,bench,mutants --out build/ci/function-run
+step function signoff run signoff/ncg.toml --only lock,design,bench,coverage,mutants --out build/ci/function-run
 step slice_place make slice-place
 step slice_floorplan make slice-check
 step slice_equivalence make slice-equiv

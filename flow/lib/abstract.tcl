@@ -7,6 +7,14 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_physical $macros
 read_timing $corner $macros
+
+# hardened blocks inside, by their own views of this corner
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+foreach {name folder} $blocks {
+    read_lef $folder/$name.lef
+    read_liberty $folder/${name}_$corner.lib
+}
+
 read_db $::env(DB)
 
 # a routed block brings its extracted wires and its built tree
