@@ -33,4 +33,8 @@ Sign-off's mutant check on the top (``--only bench,mutants``) caught 29 of 30 mu
 The slice's own check
 ---------------------
 
-The slice's configuration first ran the workload alone, and its mutant check caught 21 of 30 (run slice-signoff-3): the range mapper's page-end and child-step mutants, ``stat_busy`` and the load port's offset writes were never exercised. With all twelve runs and the armed assertions, a run of the function checks on the slice (``--only lock,design,bench,gatesim,coverage,mutants``) passed bench, coverage, gate simulation and both mutant bars. Two slice mutants survive it: ``ncg_slice_level_decoder.sv:239`` (a mask bit of the raw word queue inverted in the row-end term) and ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 in the step counter's update). Neither has a test that shows it yet.
+The slice's configuration first ran the workload alone, and its mutant check caught 21 of 30 (run slice-signoff-3): the range mapper's page-end and child-step mutants, ``stat_busy`` and the load port's offset writes were never exercised. With all twelve runs and the armed assertions, a run of the function checks on the slice (``--only lock,design,bench,gatesim,coverage,mutants``) passed bench, coverage, gate simulation and both mutant bars. Two slice mutants survived it. The first, ``ncg_slice_level_decoder.sv:239`` (entry 0's mask bit inverted in the row-end term), changes the row-end flag only in words where entry 0 lies outside the request and the first row runs past the word, or where a row ends on entry 0 and no other row ends in the word. ``test=levels`` now ends with pages of rows longer than a word and requests of both kinds (15 of each with seed 1, 20 with seed 2), and a copy of the RTL with that mutant fails ``levels`` with ``lane 0 sideband 2208, expected 2608 (... row end 1 ...)``.
+
+The second, ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 where the step counter is updated), holds the walk at step 0 for one more cycle after each command. Step 0 reads nothing and writes nothing, and every later step uses values captured at the take or held by the ordering rules, so the only effect is one cycle more per command, which no port behaviour of the interface fixes. A copy with that mutant passes all twelve runs with every beat right and the cycle counts moved. Note that the RTL's assertion of the nine-cycle bound counts with that same step counter, so it would not notice this mutant either.
+
+After the new test, the slice's mutant check (``--only bench,mutants``) caught 30 of 30 over all modules and 19 of 20 in control logic, the survivor being the step counter above.

@@ -902,6 +902,34 @@ module ncg_tb;
         push_load(pages[s], s);
   endtask
 
+  int starts_on_entry1 = 0;
+  int ends_on_entry0 = 0;
+
+  function automatic int row_entry(ncg_page page, int row);
+    return int'(page.offset[0][row][18:8]);
+  endfunction
+
+  // a row on entry 1 of its word that runs past the word, and a row ending on entry 0 of a word
+  // whose next row runs past that word
+  task automatic long_row_requests(ncg_page page, int slice, logic [19:0] base_row);
+    int first;
+    int last;
+    for (int r = 0; r < page.rows; r++) begin
+      first = row_entry(page, r);
+      last = row_entry(page, r + 1) - 1;
+      if ((first & 7) == 1 && last > (first | 7)) begin
+        push_request(base_row + 20'(r), 1 + int'($urandom_range(page.rows - r - 1)), 8'(1 << slice));
+        starts_on_entry1++;
+      end
+      if ((last & 7) == 0 && r + 1 < page.rows && row_entry(page, r + 2) - 1 > (last | 7)) begin
+        first = r - int'($urandom_range(r < 3 ? r : 3));
+        push_request(base_row + 20'(first), r + 2 - first + int'($urandom_range(page.rows - r - 2)),
+                     8'(1 << slice));
+        ends_on_entry0++;
+      end
+    end
+  endtask
+
   task automatic test_levels();
     ncg_page pages[8];
     logic [19:0] base_row;
@@ -969,6 +997,34 @@ module ncg_tb;
     for (int i = 0; i < 30; i++)
       req_pending.push_back(random_request(base_row, 255));
     push_request(base_row, 255, 8'hFF);
+    wait_quiet();
+    check_status_idle();
+    check_counters();
+
+    // rows longer than a level word. requests start at a row on entry 1 of its word, or hold a word
+    // whose only row end is at entry 0
+    for (int s = 0; s < 8; s++) begin
+      pages[s] = new(s < 6 ? 1 : s - 4, s % 5, base_row);
+      pages[s].null_pct = 5;
+      pages[s].empty_pct = 5;
+      pages[s].min_length = s < 6 ? 8 : 2;
+      pages[s].max_length = s < 6 ? 20 : 4;
+      pages[s].fill(40);
+    end
+    load_all(pages);
+    wait_page_idle();
+    starts_on_entry1 = 0;
+    ends_on_entry0 = 0;
+    for (int s = 0; s < 8; s++)
+      long_row_requests(pages[s], s, base_row);
+    if (starts_on_entry1 == 0 || ends_on_entry0 == 0)
+      fail($sformatf("long rows give %0d requests from entry 1 of a word and %0d words with a row end only at entry 0",
+                     starts_on_entry1, ends_on_entry0));
+    $display("long rows: %0d requests from entry 1 of a word, %0d with a row end only at entry 0 of a word",
+             starts_on_entry1, ends_on_entry0);
+    for (int i = 0; i < 20; i++)
+      req_pending.push_back(random_request(base_row, 40));
+    push_request(base_row, 40, 8'hFF);
     wait_quiet();
     check_status_idle();
     check_counters();
