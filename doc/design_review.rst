@@ -59,12 +59,12 @@ First review
      - ``page_ready`` that follows the named slice's credit leaves 70 ps for about 130 ps of logic.
      - high
      - A two-entry skid register, with ``page_ready`` registered.
-     - Early sign-off of the top's constraints (``page_*`` budgets in ``func``), placed timing of the top, and the page back-pressure of ``test=stress``.
+     - The top's sign-off timing in every mode and corner (run top-signoff-3, ``page_*`` budgets in ``func``), and the page back-pressure of ``test=stress``.
    * - DR-10
      - The slice's IR check fed over its whole M5 pins and the top's stopping at the stacks count the M5 run between stacks at neither level.
      - high
      - Stack positions are fixed by the slice's grid script and written for the top. The slice's analysis is fed only there, and the split is 1.6% for the top and 0.8% for the slice.
-     - The slice's power grid stage (stack positions). The IR analyses of both levels have not run yet.
+     - The slice's sign-off fed at the stack points: 0.761% on VSS against 0.8% (run slice-signoff-3). The top's sign-off from the bumps: 5.12% on VDD against 1.6% (run top-signoff-3), a miss listed as pending.
    * - DR-11
      - Vertical channels of 12 um hold rows shorter than the tap rule assumes, so cells placed there are far from taps.
      - medium

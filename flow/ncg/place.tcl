@@ -148,6 +148,17 @@ foreach bterm [$design getBTerms] {
         if {[$box yMin] == 0} { lappend taken [microns [expr {([$box xMin] + [$box xMax]) / 2}]] }
     }
 }
+# The pin placer moves a pin off an M5 strap, possibly onto another pin, so the straps count as taken.
+foreach net {VDD VSS} {
+    foreach swire [[$design findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box yMin] > 0} continue
+            for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + $m5_pitch}]} {
+                lappend taken $x
+            }
+        }
+    }
+}
 proc chain_end_x {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {

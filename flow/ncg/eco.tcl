@@ -1,0 +1,59 @@
+source flow/ncg/setup.tcl
+source flow/ncg/backend.tcl
+open_top_corners 5_route
+set ::clock_tree_built 1
+read_layout_constraints
+set design [ord::get_db_block]
+
+# drivers of slow edges
+# A few feed-through wires, which placement holds against buffering, came out longer on the routes than the
+# repair on global routes foresaw. Their drivers, and any other whose load sees a slew over its limit on the
+# extracted routes, take the largest cell of their kind in the same flavour.
+set largest {INV INVx13 BUF BUFx16f}
+set resized {}
+set file [open $build/5_route_slew.rpt]
+set lines [split [read $file] \n]
+close $file
+foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> load pin]} continue
+    set net [[[$design findInst [string map {[ \\[ ] \\]} $load]] findITerm $pin] getNet]
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)x\S+_ASAP7_75t_(\S+)$} $master -> kind flavour]} continue
+        set target [dict get $largest $kind]_ASAP7_75t_$flavour
+        if {$target eq $master || [$inst getName] in $resized} continue
+        puts "eco: [$inst getName] from $master to $target for $load/$pin"
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        lappend resized [$inst getName]
+    }
+}
+
+# Only the resized cells move: the rest stay locked through legalization.
+set locked {}
+foreach inst [$design getInsts] {
+    if {[$inst getName] in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the resized cells' nets, routed again
+global_route -start_incremental
+foreach name $resized {
+    foreach iterm [[$design findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_eco_drc.rpt -verbose 1
+save_stage 5_eco
+puts "eco: [llength $resized] drivers resized"

@@ -1,0 +1,46 @@
+source flow/ncg/setup.tcl
+source flow/ncg/backend.tcl
+open_top_corners 5_eco
+set ::clock_tree_built 1
+read_layout_constraints
+
+# the clock stage's keep-out rows, which fill may take
+set design [ord::get_db_block]
+foreach blockage [$design getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
+# fill
+# plain fillers of each flavour, so that every gap keeps its neighbours' implant, and no decap cells, which can
+# break the spacing of routed wires
+set fillers [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+filler_placement $fillers
+global_connect
+check_placement
+
+# the database goes out before extraction, which drops the router's patches
+save_stage 6_final
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
+report_feed_through $build/6_final.def $build/6_final_tracks.rpt
+check_antennas -report_file $build/6_final_antennas.rpt
+
+# extracted timing at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+report_stage 6_final
+set report $build/6_final.rpt
+report_clock_skew >> $report
+report_slice_clocks $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay min -fields {slew cap} -digits 1 >> $report
+
+# functional timing
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_stage 6_final_func
+report_worst_slack -min >> $build/6_final_func.rpt
+report_tns -min >> $build/6_final_func.rpt

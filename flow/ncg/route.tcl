@@ -1,0 +1,77 @@
+source flow/ncg/setup.tcl
+source flow/ncg/backend.tcl
+open_top_corners 5_cts
+set ::clock_tree_built 1
+read_layout_constraints
+
+# pin blockages
+# The router would change layer on the pins of the slices and ports themselves, where the vias of neighbouring
+# pins break the cut spacing. Blockages 0.5 um to either side of each pin row's edge, within the die, make each
+# wire leave its pin on the pin's own layer and change layer where the vias have room: M6 over the M5 rows, and
+# M5 over the slices' M4 pins on their west edges. They are taken out once the route is done.
+set design [ord::get_db_block]
+set dbu [$design getDbUnitsPerMicron]
+set die_height [[$design getDieArea] yMax]
+lassign [pin_windows] windows west_rows
+set span [expr {$dbu / 2}]
+set pin_blockages {}
+set m5 [[$design getTech] findLayer M5]
+set m6 [[$design getTech] findLayer M6]
+foreach window $windows {
+    lassign $window left bottom right top edge
+    set low [expr {max(0, $edge - $span)}]
+    set high [expr {min($die_height, $edge + $span)}]
+    lappend pin_blockages [odb::dbObstruction_create $design $m6 $left $low $right $high]
+}
+dict for {name ys} $west_rows {
+    set box [[$design findInst $name] getBBox]
+    lappend pin_blockages [odb::dbObstruction_create $design $m5 [expr {[$box xMin] - $span}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $dbu}] [expr {[$box xMin] + $span}] [expr {[tcl::mathfunc::max {*}$ys] + $dbu}]]
+}
+
+# global route
+# M8 and M9 carry power alone. The slices close M1 to M5 over their outlines, so wires cross them on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route_before
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_global_route
+set report $build/5_global_route.rpt
+report_clock_skew >> $report
+report_slice_clocks $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+
+# antennas
+# the kit's technology LEF states no antenna rules, so this only confirms that
+check_antennas
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt -verbose 1
+
+# a second call goes on from the first one's wires
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt -verbose 1
+foreach blockage $pin_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+save_stage 5_route
+
+# slews on extracted wires, for the ECO stage
+# The database is saved first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+report_check_types -max_slew -violators > $build/5_route_slew.rpt
