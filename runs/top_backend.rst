@@ -102,7 +102,7 @@ Extracted figures are the finish stage's own, with both corners in one session. 
 IR maps
 -------
 
-The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-3 (top-route-6), at the workload's own power, fed from the bumps, with red at each rail's worst drop: 35.84 mV (5.12%) on VDD and 27.19 mV (3.88%) on VSS at 0.7 V, against the top's share of 1.6%. Both peaks lie at the centre of the north band, in front of the output ports, where the route stage cuts the M5 straps back from the ports and the band's rails lose their nearest feed. The slices appear black because the top's analysis stops at their pins.
+The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-3 (top-route-6), at the workload's own power, fed from the bumps, with red at each rail's worst drop: 35.84 mV (5.12%) on VDD and 27.19 mV (3.88%) on VSS at 0.7 V, against the top's share of 1.6%. Both peaks lie at the centre of the north band, in front of the output ports. The cause has not been traced: the M5 straps cut back in front of the ports are the first suspect, since the first version of those cuts gave a peak at the same place (top-signoff-2). The slices appear black because the top's analysis stops at their pins.
 
 .. image:: ir_ncg_VDD.png
    :alt: Static drop on VDD of the top
