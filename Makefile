@@ -48,14 +48,14 @@ slice-early: slice-place
 slice-equiv: slice-place
 	$(call equivalence,ncg_slice,$(SLICE)/synth/files.f,$(SLICE)/4_place.v,$(SLICE)/equiv)
 
-# own checks
-include flow/checks.mk
-
 # slice back end
 include flow/ncg_slice/backend.mk
 
 # top level
 include flow/ncg/ncg.mk
+
+# own checks
+include flow/checks.mk
 
 # function
 FOUR_STATE := build/four_state
