@@ -146,3 +146,113 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 11,431 die, 2,082 cells
      - slice_backend.rst
+   * - top-place-3
+     - ncg
+     - placement, on the routed slice's views
+     - +52.2 (+30.6 on global routes)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-1
+     - ncg
+     - detailed route, stopped
+     - +42.6 on global routes
+     - 0
+     - +10.1 on global routes
+     - 0
+     - 8,588
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-2
+     - ncg
+     - detailed route, scratch build
+     - +44.2 on global routes
+     - 0
+     - +10.2 on global routes
+     - 0
+     - 747
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-3
+     - ncg
+     - detailed route
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 361
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-4
+     - ncg
+     - GDS
+     - +40.5 extracted
+     - 0
+     - +8.5 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-5
+     - ncg
+     - GDS
+     - +44.3 extracted
+     - 0
+     - +9.1 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-6
+     - ncg
+     - GDS
+     - +58.3 extracted
+     - 0
+     - +9.3 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-7
+     - ncg
+     - GDS, after the ECO stage
+     - +18.1 extracted
+     - 0
+     - +5.4 extracted
+     - 0
+     - 0
+     - 132,783 die, 47,170 cells
+     - top_backend.rst
+   * - top-signoff-1
+     - ncg
+     - sign-off of top-route-4: FAIL (structure, crossings, lvs), stopped in routing
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - 132,783 die
+     - top_backend.rst
+   * - top-signoff-2
+     - ncg
+     - sign-off of top-route-5: FAIL (slack, lvs, ir), stopped in drc
+     - -89.5 (func, SS)
+     - -111.6
+     - passed
+     - not run
+     - not finished
+     - 132,783 die
+     - top_backend.rst
+   * - top-signoff-3
+     - ncg
+     - sign-off of top-route-6: FAIL (electrical, ir), stopped in drc
+     - passed
+     - 0
+     - passed
+     - not run
+     - not finished
+     - 132,783 die
+     - top_backend.rst

@@ -119,7 +119,6 @@ foreach window $keep_out {
 detailed_placement
 check_placement
 
-
 # slice clock pins
 # The slices get a trunk of their own below, so the tree builder sees only the top's registers.
 set slice_pins {}
