@@ -219,12 +219,12 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
    * - top-route-7
      - ncg
      - GDS, after the ECO stage
-     - +18.1 extracted
+     - +18.1 extracted, +76.7 in top-signoff-4
      - 0
-     - +5.4 extracted
+     - +5.4 extracted, +9.2 in top-signoff-4
      - 0
      - 0
-     - 132,783 die, 47,170 cells
+     - 132,783 die, 47,169 cells
      - top_backend.rst
    * - top-signoff-1
      - ncg
@@ -255,4 +255,14 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - not finished
      - 132,783 die
+     - top_backend.rst
+   * - top-signoff-4
+     - ncg
+     - sign-off of top-route-7: FAIL (drc, levels, record)
+     - +76.7
+     - 0
+     - +9.2
+     - 0
+     - 0 router, 2 deck rules
+     - 132,783 die, 47,169 cells
      - top_backend.rst

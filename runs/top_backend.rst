@@ -35,7 +35,7 @@ From the logs of top-route-7 (strap cuts, the global router's last congestion li
     [INFO DRT-0199]   Number of violations = 0.
     eco: _16706_ from INVx8_ASAP7_75t_L to INVx13_ASAP7_75t_L for feed_east.q[507]$_DFF_P_/D
 
-The repairs add many buffers. In top-route-7 the top holds 47,170 cells besides the slices, against 12,905 after synthesis: 12,852 hold buffers, 10,773 from setup repair and 7,873 for slew and load. On the global routes the repair found 5,991 nets into or over the slices that it wanted to have sharper edges, which no limit asks for, and put 6,960 buffers into 5,662 of them. Global routing stayed without overflow, so that repair was left on. The deep tree (about 460 ps at SS) with 5% OCV on both sides is the main cause of the hold buffers. SLVT cells are 14.7% of the top's own.
+The repairs add many buffers. The top of top-route-7 places 47,169 cells of its own (top-signoff-4), against 12,903 after synthesis: 12,852 hold buffers, 10,773 from setup repair and 7,873 for slew and load. On the global routes the repair found 5,991 nets into or over the slices that it wanted to have sharper edges, which no limit asks for, and put 6,960 buffers into 5,662 of them. Global routing stayed without overflow, so that repair was left on. The deep tree (about 460 ps at SS) with 5% OCV on both sides is the main cause of the hold buffers. SLVT cells are 14.7% of the top's own.
 
 Feed-through tracks
 -------------------
@@ -95,17 +95,59 @@ Results
      - 0
      - +40.4
      - +18.1, +5.4
-     - top-signoff-4, below
+     - top-signoff-4: FAIL (drc, levels, record)
 
 Extracted figures are the finish stage's own, with both corners in one session. The stopped sign-off runs were ended by hand once their layout was known to change, so that only one whole run went at a time. Each passed every other check that it reached: top-signoff-3, for example, passed slack in every mode and corner, lvs, clocks, sdc, routing, design, bench, coverage and gatesim.
 
 IR maps
 -------
 
-The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-3 (top-route-6), at the workload's own power, fed from the bumps, with red at each rail's worst drop: 35.84 mV (5.12%) on VDD and 27.19 mV (3.88%) on VSS at 0.7 V, against the top's share of 1.6%. Both peaks lie at the centre of the north band, in front of the output ports. The cause has not been traced: the M5 straps cut back in front of the ports are the first suspect, since the first version of those cuts gave a peak at the same place (top-signoff-2). The slices appear black because the top's analysis stops at their pins.
+The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-3 (top-route-6), at the workload's own power, fed from the bumps, with red at each rail's worst drop: 35.84 mV (5.12%) on VDD and 27.19 mV (3.88%) on VSS at 0.7 V, against the top's share of 1.6%. Both peaks lie at the centre of the north band, in front of the 586 output ports, where the strap cuts of that run left the top rows without a strap over about 68 um. Top-route-7 keeps cells out of those rows, and top-signoff-4 read at most 0.69% on VDD and 0.65% on VSS over the whole top, still without the slices' power (see below). The slices appear black because the top's analysis stops at their pins.
 
 .. image:: ir_ncg_VDD.png
    :alt: Static drop on VDD of the top
 
 .. image:: ir_ncg_VSS.png
    :alt: Static drop on VSS of the top
+
+Sign-off
+--------
+
+Top-signoff-4 ran every check on top-route-7, in both modes at every corner, with a patience of 2 and four cores, in about 75 minutes, most of it DRC. It failed drc, levels and record, and passed the other 27 checks. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-4
+   * - Setup at SS, func (shift)
+     - +76.7 ps (+4,519 ps), TNS 0
+   * - Hold at FF, func and shift
+     - +9.2 ps, from ``dispatcher.g_entry[1].first_row_q[11]`` to the SI pin of the next flop in its chain
+   * - Port registers' skew from the mean
+     - 17.8 ps at SS (limit 50), 11.6 ps at FF; clock slew at TT 33.9 ps (limit 60)
+   * - Static drop, without the slices' power
+     - 0.69% on VDD, 0.65% on VSS (limit 1.6%)
+   * - Power of the top's own cells
+     - 20.9 mW
+   * - Router violations, LVS, routing check
+     - 0, pass, pass
+   * - DRC markers outside the stock rules, in 274 of 1,368 windows
+     - 589 of M6.W.2 (maximum vertical width of M6), 16 of M9.W.5 (maximum width of M9)
+
+::
+
+    FAIL  drc          3 of 5 items passed, 4514 s
+            fail rule/M6.W.2: 589 of 'Max. vertical width of M6 : 640nm' at (181.26, 339.86) in ncg, ...
+            fail rule/M9.W.5: 16 of 'Max. width of M9 : 2000nm' at (164.07, 176.54) in ncg, ...
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ncg_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ncg (not signed off): 27 passed; failed: drc, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Both DRC rules are broken by the top's power grid, which these runs took as placement left it: the M6 pads of the via stacks from the 2.0 um M8 straps down to M5 stand 1.93 um tall, and the M9 straps are 8.0 um wide. The levels check waits for a whole run of the slice on the slice GDS that the top merges, and record for a run with ``--record``.
+
+Top-signoff-4 read the drop without the slices' power, because the levels check did not take over the slice's own run. The configuration now gives each slice the 19.08 mW of that run (slice-signoff-3), and a run of the power and ir checks alone on the same layout then read 3.63% on VDD at slice 0 and 4.77% on VSS at slice 7, against 1.6%. The top's grid therefore needs more metal from the bumps to the slices, before or together with the narrower M9 straps. The functional flat timing across both levels is an own check of the project and was not run here.
+
+After top-signoff-4, two scripts changed only in comments and blank lines, and the layout was built again: the DEF came out byte for byte the same, and the GDS was streamed again from it.
+

@@ -1,6 +1,6 @@
 include = ["signoff/ncg.limits.toml", "signoff/ncg.power.toml"]
 design = "design.json"
-# the top reads eight slices and 40,000 cells of its own flat, over twice the slice's size
+# the top reads eight slices and about 47,000 cells of its own flat, over twice the slice's size
 patience = 2
 
 [files]
@@ -15,6 +15,11 @@ sdc = ["constraints/ncg_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ncg_shift.sdc"]
+
+[power]
+# each slice at the power of the slice's own sign-off run (slice-signoff-3), which the levels check does not
+# take over while that run judged an earlier slice GDS
+macro_mw.ncg_slice = 19.08
 
 [[macro]]
 name = "ncg_slice"
