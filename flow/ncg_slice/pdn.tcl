@@ -31,43 +31,17 @@ add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 check_supplies
 
-# stack positions
-# the top's stacks fall every 20 um or so along each strap, at the same places in every slice
-# only the straps that run the whole height take stacks, not the short ones of the memory grids
-proc strap_centres {net_name} {
-    set block [ord::get_db_block]
-    set full_height [expr {0.9 * [[$block getDieArea] dy]}]
-    set found {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > $full_height} {
-                lappend found [format %.3f [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]]
-            }
-        }
-    }
-    lsort -real -unique $found
-}
-set stack_rows [expr {int(round($die_height / 20.0))}]
+# stack rows
+# The top's stacks land on every strap about every 17 um, at the same heights in every slice. At 19 um (eight
+# rows) the slice's own drop came to 0.76% of its 0.8%.
+set stack_rows [expr {int(round($die_height / 17.0))}]
 set stack_pitch [expr {$die_height / $stack_rows}]
 set rows {}
 for {set row 0} {$row < $stack_rows} {incr row} {
     lappend rows [format %.3f [expr {($row + 0.5) * $stack_pitch}]]
 }
-
 set positions [open $build/power_stacks.tcl w]
 puts $positions "set stack_rows {$rows}"
-set sources [open $build/power_stacks.toml w]
-puts $sources "\[power\]"
-foreach net {VDD VSS} {
-    set columns [strap_centres $net]
-    puts $positions "set stack_columns($net) {$columns}"
-    set points {}
-    foreach x $columns {
-        foreach y $rows { lappend points "\[\"M5\", $x, $y\]" }
-    }
-    puts $sources "sources.$net = \[[join $points {, }]\]"
-}
 close $positions
-close $sources
 
 save_stage 3_pdn
