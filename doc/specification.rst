@@ -166,9 +166,13 @@ Power
 
 Bumps lie over the whole block at 50 um pitch, VDD and VSS alternating. M9 (vertical) and M8 (horizontal) carry power only and are fed at the bumps. Via stacks from M8 land on the slices' M5 straps, which are the slices' power pins, at the same positions in every slice. Each stack blocks M6 and M7 tracks that the feed-through and the top's crossing wires need, so the strap pitch is the widest that meets the drop.
 
-The slice's M5 straps come in VDD and VSS pairs, 0.504 um wide, seven pairs across the slice at a pitch of 11.664 um from x = 2.700 um (VDD) and 3.708 um (VSS). The top lands its stacks on every pair at eight rows, y = 9.45 + 18.9 k um (k = 0 to 7), in every slice alike. Because the top's M8 straps come in VDD and VSS pairs, a VDD stack lands 1.5 um below its row and a VSS stack 1.5 um above it. The top's M8 straps come in pairs of 2.0 um straps on 19 rows (the slices' stack rows and the middle of each band and of the row channel), and its M9 straps are 8.0 um wide pairs on the bump columns. The 56 bumps (8 x 7) feed the M9 straps, and the analysis takes each bump as feed points along its strap under a 16 um pad.
+The slice's M5 straps come in VDD and VSS pairs, 0.504 um wide, seven pairs across the slice at a pitch of 11.664 um from x = 2.700 um (VDD) and 3.708 um (VSS). The top lands its stacks on them at nine rows, y = 8.4 + 16.8 k um (k = 0 to 8), in every slice alike, and also on the memories' shorter M5 straps wherever an M8 strap of the same net crosses one. With eight rows 18.9 um apart the slice's own drop came to 0.76% of its 0.8%.
 
-The static drop limit is 3% per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 2.4% at the workload's own power, shared as 1.6% for the top's grid (from the bumps to the stacks) and 0.8% inside the slice. The slice's own analysis is fed only at the stack positions on M5, so that its share includes the M5 run between stacks. For the analysis each SRAM counts as reading or writing every cycle at 1 GHz (256x128: 2.4 mW, 256x64: 1.5 mW, 256x32: 1.0 mW).
+The top's M8 straps run the full width on 21 rows, the slices' stack rows and the middle of each band and of the row channel. On each row a VDD strap and a VSS strap of 2.0 um stand 1.0 um apart, so a VDD stack lands 1.5 um below its row and a VSS stack 1.5 um above it. M8 and M9 shapes longer than 1 um need 1.0 um of spacing (rules M8.S.8 and M9.S.8), and M6 shapes may be at most 0.64 um tall (M6.W.2). Each stack therefore keeps eight rows of cuts at a pitch of 0.078 um, and its M6 pad is 0.444 x 0.600 um.
+
+M9 is covered with alternating VDD and VSS straps of 2.0 um, the widest that M9 allows (M9.W.5), at a pair pitch of 6.25 um (eight pairs to a bump pitch), with a pair centred on every bump column. The 56 bumps (8 x 7) land on the three straps of their own net under each 16 um pad, and the analysis takes each bump as feed points along those straps.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power. Drop is linear in current, so this is 2.4% at the workload's own power, shared as 1.6% for the top's grid (from the bumps to the stacks) and 0.8% inside the slice. The slice's own analysis is fed only where the top's stacks land on its straps, as read from the top's grid, so that its share includes the M5 run between stacks. The top's analysis draws a block's current from the middle of each of its supply pin shapes, so the abstract of the slice that the top is built on states the M5 straps as supply pins only under the top's M8 strap of their own net, and as obstructions elsewhere. The top's figure then ends at the stacks, where the slice's begins. With the whole straps as pins, the top's figure held each strap from its middle to the nearest stacks (9.45 um with eight rows), which the slice's own figure counts too. For the analysis each SRAM counts as reading or writing every cycle at 1 GHz (256x128: 2.4 mW, 256x64: 1.5 mW, 256x32: 1.0 mW).
 
 The peak workload has all eight slices copying 16-byte list beats as fast as the output takes them, the output at full rate, and the feed-through carrying random data every cycle. The testbench's sustained run supplies this activity.
 

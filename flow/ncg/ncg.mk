@@ -36,8 +36,8 @@ top-abstract: slice-place
 
 top-slice-views:
 	@flow/stage.sh slice_views $(TOP) $(USED_VIEWS)/ncg_slice.lef $(SLICE)/6_final.odb $(SLICE_ROUTED)/ncg_slice.lef \
-		$(foreach corner,SS TT FF,$(SLICE_ROUTED)/ncg_slice_$(corner).lib) flow/ncg/slice_abstract.tcl flow/lib/platform.tcl -- \
-		env VIEWS=$(USED_VIEWS) LIBS=$(SLICE_ROUTED) MACROS="$(MACROS)" DB=$(SLICE)/6_final.odb \
+		$(foreach corner,SS TT FF,$(SLICE_ROUTED)/ncg_slice_$(corner).lib) $(SLICE_STACKS) flow/ncg/slice_abstract.tcl $(TOP_FLOW) -- \
+		env VIEWS=$(USED_VIEWS) LIBS=$(SLICE_ROUTED) MACROS="$(MACROS)" DB=$(SLICE)/6_final.odb SLICE_STACKS=$(SLICE_STACKS) \
 		$(call layout,$(TOP),flow/ncg/slice_abstract.tcl)
 
 top-synth: $(VIEWS_TARGET)

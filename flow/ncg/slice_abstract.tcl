@@ -1,4 +1,4 @@
-source flow/lib/platform.tcl
+source flow/ncg/setup.tcl
 set views $::env(VIEWS)
 set routed $::env(LIBS)
 read_physical $::env(MACROS)
@@ -186,10 +186,50 @@ foreach line $own {
     }
     lappend kept $line
 }
+# supply pins where the stacks land
+# The top's IR analysis draws a block's current from the middle of each of its supply pin shapes. The M5 straps
+# are therefore stated as pins only under the top's M8 strap of their own net, where the via stacks land, and
+# as obstructions elsewhere, so that the top's figure ends at the stacks and the slice's own analysis, fed
+# there, covers the straps between them.
+source $slice_stacks
+set landings [dict create VDD {} VSS {}]
+foreach row $stack_rows {
+    dict lappend landings VDD [list [expr {$row - $m8_spacing / 2 - $m8_width}] [expr {$row - $m8_spacing / 2}]]
+    dict lappend landings VSS [list [expr {$row + $m8_spacing / 2}] [expr {$row + $m8_spacing / 2 + $m8_width}]]
+}
+set pinned {}
+set covered {}
+set pin ""
+set layer ""
+foreach line $kept {
+    regexp {^\s*PIN (\S+)} $line -> pin
+    if {[regexp {^\s*OBS} $line]} { set pin "" }
+    regexp {^\s*LAYER (\S+)} $line -> layer
+    if {[dict exists $landings $pin] && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> left bottom right top]} {
+        set rest [list [list $left $bottom $right $top]]
+        foreach landing [dict get $landings $pin] {
+            lassign $landing low high
+            set box [list $left $low $right $high]
+            if {[overlaps [list $left $bottom $right $top] $box]} {
+                lappend pinned [format_rect [clip [list $left $bottom $right $top] $box]]
+            }
+            set rest [concat {*}[lmap part $rest { subtract $part $box }]]
+        }
+        lappend covered {*}$rest
+        continue
+    }
+    if {[regexp {^\s*OBS} $line]} {
+        lappend pinned $line "    LAYER M5 ;" {*}[lmap rect $covered { format_rect $rect }]
+        continue
+    }
+    lappend pinned $line
+}
+if {![llength $covered]} { error "slice abstract: no M5 supply strap found" }
+
 set file [open $views/ncg_slice.lef w]
-puts -nonewline $file [join $kept \n]
+puts -nonewline $file [join $pinned \n]
 close $file
-puts "slice abstract: [llength [concat {*}[dict values $bands]]] pin bands, $replaced obstruction rectangles on their layers"
+puts "slice abstract: [llength [concat {*}[dict values $bands]]] pin bands, $replaced obstruction rectangles on their layers, [llength $covered] supply strap pieces stated as obstructions"
 
 foreach corner {SS TT FF} {
     file copy -force $routed/ncg_slice_$corner.lib $views/ncg_slice_$corner.lib
