@@ -30,10 +30,28 @@ foreach line $lines {
     }
 }
 
-# Only the resized cells move: the rest stay locked through legalization.
+# hold on extracted wires
+# The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
+# under a small margin on the extracted wires get delay buffers here.
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route.spef
+}
+set before {}
+foreach inst [$design getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 4
+set added {}
+foreach inst [$design getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
+}
+puts "eco: [llength $added] hold buffers"
+
+# Only the resized and added cells move: the rest stay locked through legalization.
+set moved [concat $resized $added]
 set locked {}
 foreach inst [$design getInsts] {
-    if {[$inst getName] in $resized || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -43,9 +61,9 @@ foreach inst $locked {
 }
 check_placement
 
-# the resized cells' nets, routed again
+# the nets of the resized and added cells, routed again
 global_route -start_incremental
-foreach name $resized {
+foreach name $moved {
     foreach iterm [[$design findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -56,4 +74,4 @@ foreach name $resized {
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_eco_drc.rpt -verbose 1
 save_stage 5_eco
-puts "eco: [llength $resized] drivers resized"
+puts "eco: [llength $resized] drivers resized, [llength $added] hold buffers added"
