@@ -29,7 +29,7 @@ check-scan:
 flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 	for mode in func shift; do for corner in SS FF; do \
 		env MODE=$$mode CORNER=$$corner SLICE_NETLIST=$(1) TOP_NETLIST=$(2) SLICE_SPEF=$(3) TOP_SPEF=$(4) \
-			CLOCKS=$(5) PARASITICS="$(6)" REPORT=$(CHECKS)/flat/$(7)$${mode}_$$corner.rpt \
+			CLOCKS=$(5) PARASITICS="$(6)" REPORT=$(CHECKS)/flat/$(7)$${mode}_$$corner.rpt SDC=$(8) \
 			sta -no_init -no_splash -exit $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECKS)/flat/$(7)$${mode}_$$corner.log 2>&1; \
 		result=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS)/flat/$(7)$${mode}_$$corner.log || \
 			echo "FAIL flat $$mode $$corner: no verdict, see $(CHECKS)/flat/$(7)$${mode}_$$corner.log"; \
@@ -37,7 +37,7 @@ flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 	done; done; exit $$status
 
 check-flat:
-	@$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,)
+	@$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,,build/signoff/ncg/timing/$$mode/$$corner/effective.sdc)
 
 # a trial on the placed levels, with parasitics estimated from placement and ideal clocks
 CHECK_ESTIMATES := $(CHECKS)/flat/estimate
@@ -92,6 +92,7 @@ own-checks-bad:
 	@$(call must_fail,shift,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py $(BAD)/top_stuck_enable.v --top ncg \
 		--slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_LIBERTY) --build $(BAD)/shift,^    chain 100 .* bits wrong)
 	@$(call must_fail,flat,$(call flat_timing,$(SLICE)/4_place.v,$(BAD)/missing.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,none,bad_),missing.v does not exist)
+	@$(call must_fail,flat_constraints,$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,bad_constraints_,$(BAD)/missing/$$mode/$$corner.sdc),missing/func/SS.sdc does not exist)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py ir $(BAD)/ir --top 1.2 --at-slices 1.6 --slice 0.9
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
 

@@ -3,7 +3,8 @@ set corner $::env(CORNER)
 set check [dict get {SS setup FF hold} $corner]
 set delay [dict get {setup max hold min} $check]
 set label "flat $mode $corner $check"
-foreach name {SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF} {
+foreach name {SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC} {
+    if {$name eq "SDC" && $::env(SDC) eq ""} continue
     if {![file exists $::env($name)]} {
         puts "FAIL $label: $::env($name) does not exist"
         exit 1
@@ -35,11 +36,18 @@ foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 
-# Routed levels have their clock trees, so the constraints time them with propagated clocks.
-if {$::env(CLOCKS) eq "propagated"} {
-    set ::clock_tree_built 1
+# Routed levels take the constraints as the top's sign-off resolved them, in ns, so that port delays count from
+# the mean clock arrival at the top's own registers as there, and not at every register of the flat design.
+if {$::env(SDC) ne ""} {
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $::env(SDC)
+    set_cmd_units -time ps -capacitance fF
+} else {
+    if {$::env(CLOCKS) eq "propagated"} {
+        set ::clock_tree_built 1
+    }
+    read_sdc constraints/ncg_$mode.sdc
 }
-read_sdc constraints/ncg_$mode.sdc
 
 # the memories have a typical view only
 set memories [get_lib_cells */fakeram*]
@@ -73,7 +81,8 @@ foreach line [split $annotation \n] {
 set report [open $::env(REPORT) w]
 puts $report "$label, $::env(PARASITICS), clocks $::env(CLOCKS)"
 puts $report "netlists $::env(SLICE_NETLIST) and $::env(TOP_NETLIST)"
-puts $report "parasitics $::env(SLICE_SPEF) for each slice and $::env(TOP_SPEF)\n"
+puts $report "parasitics $::env(SLICE_SPEF) for each slice and $::env(TOP_SPEF)"
+puts $report "constraints [expr {$::env(SDC) ne "" ? $::env(SDC) : "constraints/ncg_$mode.sdc"}]\n"
 puts $report "[llength $bare] of $unannotated drivers without parasitics have loads: [lrange $bare 0 19]"
 close $report
 report_checks -path_delay $delay -group_path_count 10 -format end >> $::env(REPORT)
