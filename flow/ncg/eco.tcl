@@ -8,25 +8,43 @@ set design [ord::get_db_block]
 # drivers of slow edges
 # A few feed-through wires, which placement holds against buffering, came out longer on the routes than the
 # repair on global routes foresaw. Their drivers, and any other whose load sees a slew over its limit on the
-# extracted routes, take the largest cell of their kind in the same flavour.
+# extracted routes, take the largest cell of their kind in the same flavour. Where the driver is that cell
+# already, a repeater of the same flavour goes halfway to the load, and both halves stay held.
 set largest {INV INVx13 BUF BUFx16f}
 set resized {}
+set repeaters {}
 set file [open $build/5_route_slew.rpt]
 set lines [split [read $file] \n]
 close $file
 foreach line $lines {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> load pin]} continue
-    set net [[[$design findInst [string map {[ \\[ ] \\]} $load]] findITerm $pin] getNet]
+    set load_inst [$design findInst [string map {[ \\[ ] \\]} $load]]
+    set net [[$load_inst findITerm $pin] getNet]
     foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} continue
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {![regexp {^(INV|BUF)x\S+_ASAP7_75t_(\S+)$} $master -> kind flavour]} continue
         set target [dict get $largest $kind]_ASAP7_75t_$flavour
-        if {$target eq $master || [$inst getName] in $resized} continue
-        puts "eco: [$inst getName] from $master to $target for $load/$pin"
-        $inst swapMaster [[ord::get_db] findMaster $target]
-        lappend resized [$inst getName]
+        if {[$inst getName] in $resized} continue
+        if {$target ne $master} {
+            puts "eco: [$inst getName] from $master to $target for $load/$pin"
+            $inst swapMaster [[ord::get_db] findMaster $target]
+            lappend resized [$inst getName]
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        lassign [$load_inst getLocation] load_x load_y
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set repeater [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$flavour -load_pins [get_pins $load/$pin] \
+            -location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]] \
+            -buffer_name eco_repeater -net_name eco_repeater]
+        foreach iterm [[$design findInst [get_full_name $repeater]] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch $held }
+        }
+        puts "eco: repeater [get_full_name $repeater] halfway from [$inst getName] to $load/$pin"
+        lappend repeaters [get_full_name $repeater]
     }
 }
 
@@ -48,7 +66,7 @@ foreach inst [$design getInsts] {
 puts "eco: [llength $added] hold buffers"
 
 # Only the resized and added cells move: the rest stay locked through legalization.
-set moved [concat $resized $added]
+set moved [concat $resized $repeaters $added]
 set locked {}
 foreach inst [$design getInsts] {
     if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -74,4 +92,4 @@ foreach name $moved {
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_eco_drc.rpt -verbose 1
 save_stage 5_eco
-puts "eco: [llength $resized] drivers resized, [llength $added] hold buffers added"
+puts "eco: [llength $resized] drivers resized, [llength $repeaters] repeaters and [llength $added] hold buffers added"
