@@ -16,11 +16,6 @@ sdc = ["constraints/ncg_func.sdc"]
 name = "shift"
 sdc = ["constraints/ncg_shift.sdc"]
 
-[power]
-# each slice at the power of the slice's own sign-off run (slice-signoff-3), which the levels check does not
-# take over while that run judged an earlier slice GDS
-macro_mw.ncg_slice = 19.08
-
 [[macro]]
 name = "ncg_slice"
 lef = "build/ncg/slice_views/ncg_slice.lef"
