@@ -37,7 +37,7 @@ Clocks and resets
 Power
 -----
 
-The engine expects bumps over its whole area at 50 um pitch, VDD and VSS alternating, landing on its M9 straps. Its static drop at 1.25 times the peak workload is budgeted at 3% per rail in total, 1.6% at the workload's own power for the top's grid and 0.8% inside each slice. The chip's grid above the engine is not part of this budget.
+The engine expects bumps over its whole area at 50 um pitch, VDD and VSS alternating, 8 x 7 of them centred at x = 13.568 + 50 i um and y = 26.04 + 50 j um, with VDD where i + j is even. Each lands on the three 2 um M9 straps of its own net under a 16 um pad. Its static drop at 1.25 times the peak workload is budgeted at 3% per rail in total, 1.6% at the workload's own power for the top's grid and 0.8% inside each slice. The chip's grid above the engine is not part of this budget.
 
 Test
 ----

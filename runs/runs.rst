@@ -266,3 +266,193 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0 router, 2 deck rules
      - 132,783 die, 47,169 cells
      - top_backend.rst
+   * - slice-signoff-4
+     - ncg_slice
+     - sign-off of slice-route-4 rebuilt: PASS
+     - +92.0
+     - 0
+     - +9.4
+     - not run
+     - 0
+     - 11,431 die, 2,082 cells
+     - slice_backend.rst
+   * - slice-route-6
+     - ncg_slice
+     - GDS and views, nine stack rows
+     - +85.9 extracted
+     - 0
+     - +9.8 extracted
+     - 0 (30 edges over the derated capacity)
+     - 0
+     - 11,431 die
+     - slice_backend.rst
+   * - slice-signoff-5
+     - ncg_slice
+     - sign-off of slice-route-6: PASS, feed points at the row middles
+     - +92.0
+     - 0
+     - +9.4
+     - not run
+     - 0
+     - 11,431 die, 2,082 cells
+     - slice_backend.rst
+   * - slice-route-7
+     - ncg_slice
+     - GDS and views, grid script without the feed points
+     - +85.9 extracted
+     - 0
+     - +9.8 extracted
+     - 0 (30 edges over the derated capacity)
+     - 0
+     - 11,431 die
+     - slice_backend.rst
+   * - slice-signoff-6
+     - ncg_slice
+     - sign-off of slice-route-7: PASS, feed points where the stacks land, recorded
+     - +92.0
+     - 0
+     - +9.4
+     - not run
+     - 0
+     - 11,431 die, 2,082 cells
+     - slice_backend.rst
+   * - top-ir-1
+     - ncg
+     - power and ir of top-route-7 rebuilt, slices at 19.08 mW
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-8
+     - ncg
+     - GDS, M9 covered, nine stack rows, close M8 pair on the middle rows
+     - +50.4 extracted
+     - 0
+     - +7.8 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-ir-2
+     - ncg
+     - power and ir of top-route-8
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-9
+     - ncg
+     - GDS, two M8 pairs 1 um apart on the middle rows, hold ECO
+     - +45.3 extracted
+     - 0
+     - +9.3 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-signoff-5
+     - ncg
+     - sign-off of top-route-9: FAIL (ir)
+     - +41.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-10
+     - ncg
+     - GDS, scratch build, VSS strap at the middle rows
+     - +8.5 extracted
+     - 0
+     - +10.8 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-11
+     - ncg
+     - GDS, scratch build, as top-route-10 with eleven stack rows
+     - +26.4 extracted
+     - 0
+     - +9.7 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-ir-3
+     - ncg
+     - power and ir of top-route-10
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-ir-4
+     - ncg
+     - power and ir of top-route-11
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-12
+     - ncg
+     - GDS, slice abstract with supply pins where the stacks land
+     - +49.2 extracted
+     - 0
+     - +10.2 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-ir-5
+     - ncg
+     - power and ir of top-route-12
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 132,783 die
+     - top_backend.rst
+   * - top-signoff-6
+     - ncg
+     - sign-off of top-route-12: electrical (one slew of 323.1 ps against 320), stopped after lvs
+     - met in every mode and corner
+     - 0
+     - met
+     - 0
+     - not reached
+     - 132,783 die
+     - top_backend.rst
+   * - top-route-13
+     - ncg
+     - GDS, as top-route-12 with a repeater on one feed-through wire
+     - +49.2 extracted
+     - 0
+     - +10.2 extracted
+     - 0
+     - 0
+     - 132,783 die
+     - top_backend.rst
+   * - top-signoff-7
+     - ncg
+     - sign-off of top-route-13: PASS, recorded
+     - +45.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 132,783 die, 44,364 cells of the top's own
+     - top_backend.rst

@@ -72,6 +72,20 @@ Run slice-route-5 gave the clock the routing layers of the route stage (M4 and M
      - 0
      - not run
      - not run
+   * - slice-route-6
+     - +85.9 extracted, +92.0 in slice-signoff-5
+     - +9.8 extracted, +9.4 in slice-signoff-5
+     - 2,508
+     - 0
+     - 0.745% in slice-signoff-5
+     - 19.08 in slice-signoff-5
+   * - slice-route-7
+     - +85.9 extracted, +92.0 in slice-signoff-6
+     - +9.8 extracted, +9.4 in slice-signoff-6
+     - 2,508
+     - 0
+     - 0.750% in slice-signoff-6
+     - 19.08 in slice-signoff-6
 
 Sign-off
 --------
@@ -94,6 +108,30 @@ Runs slice-signoff-2 (on slice-route-2) and slice-signoff-3 (on slice-route-4, r
 
 In slice-signoff-3 setup is +92.0 ps at SS, hold +9.4 ps at FF and +27.8 ps at SS, with no negative slack in either mode. The clock reaches the flip-flops after 198 ps with 19.5 ps of skew and a slew of 32.8 ps, and the static drop is 0.761% against the limit of 0.8%. The drop rests on the memories' own Liberty power: their clock-pin energy of 1.345 pJ an edge gives 2.69 mW at 1 GHz, and with leakage each memory counts 2.82 to 2.86 mW in that run, above the 2.4, 1.5 and 1.0 mW that the specification sets, so no power is added for them.
 
+Slice-signoff-4 repeated the whole run on slice-route-4 as rebuilt from the committed sources, with the bench and mutant fixes of the RTL freeze, and passed every check: setup +92.0 ps, hold +9.4 ps, drop 0.761%. The slice's stack rows then went from eight to nine (y = 8.4 + 16.8 k um), which changes only the feed points of its own analysis and the top's grid, not the slice's layout: slice-route-6 and slice-route-7 gave slice-route-4's figures again. Slice-signoff-5 on slice-route-6 passed with the feed points at the middle of each row (0.663% on VDD, 0.745% on VSS). Slice-signoff-6 on slice-route-7 takes them where the top's stacks land, 1.5 um below each row for VDD and above it for VSS and on the memories' short straps too, and passed whole::
+
+    PASS  ir           2 of 2 items passed, 497 s
+    SIGNOFF PASS ncg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-signoff-4
+     - slice-signoff-6
+   * - Stack rows, feed points per net
+     - 8, 56 at the row middles
+     - 9, 69 where the top's stacks land
+   * - Static drop, VDD and VSS (limit 0.8%)
+     - 0.761% on VSS
+     - 0.668% and 0.750%
+   * - Setup at SS, hold at FF
+     - +92.0 ps, +9.4 ps
+     - +92.0 ps, +9.4 ps
+   * - Verdict
+     - PASS
+     - PASS
+
 The global routes of slice-route-4 exceed the derated capacity on 30 gcell edges, each of which still has free tracks, and no edge exceeds the real track count. The kit has no antenna rules, so antenna repair had nothing to do. No ECO was needed after routing. Flat timing of the slice inside the top was not run. The abstract's supply pins hold the M5 straps and also the ends of the M2 rails at the west and east edges.
 
 .. image:: ncg_slice_routed.png
@@ -103,7 +141,7 @@ The global routes of slice-route-4 exceed the derated capacity on 30 gcell edges
 IR maps
 -------
 
-The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run slice-signoff-3, at the workload's own power, with red at each rail's worst drop (4.67 mV on VDD and 5.33 mV on VSS at 0.7 V). The slice's analysis is fed only at the top's stack points on the M5 straps.
+The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run slice-signoff-6, at the workload's own power, with red at each rail's worst drop (4.68 mV on VDD and 5.25 mV on VSS at 0.7 V). The slice's analysis is fed only where the top's stacks land on the M5 straps.
 
 .. image:: ir_ncg_slice_VDD.png
    :alt: Static drop on VDD of the slice

@@ -1,7 +1,7 @@
 Top clock tree, routing and sign-off
 ====================================
 
-These runs take the top from placement to GDS on the routed slice's timing views, with the slice's GDS merged into the top's. Synthesis, floorplan, grid and placement were run again on those views, because the slice's pins had moved since the placed views of run top-place-2. Run top-place-3 is the placement that the last layout run, top-route-7, starts from. Setup is read at SS and hold at FF, both with 5% OCV and with 30 ps and 8 ps of uncertainty.
+These runs take the top from placement to GDS on the routed slice's timing views, with the slice's GDS merged into the top's. Synthesis, floorplan, grid and placement were run again on those views, because the slice's pins had moved since the placed views of run top-place-2. Run top-place-3 is the placement that top-route-1 to top-route-7 start from. From top-route-8 on, each run builds the top again from synthesis, because the grid and the slice's abstract come ahead of placement. Setup is read at SS and hold at FF, both with 5% OCV and with 30 ps and 8 ps of uncertainty.
 
 Clock tree
 ----------
@@ -41,6 +41,45 @@ Feed-through tracks
 -------------------
 
 No step holds the feed-through wires to their tracks. The router routes them and the finish stage counts what it did, on the 1,053 of the 1,056 held stage-to-stage wires that a trace from the ``ft_in`` ports finds (top-route-7): 101 keep their bit's M6 track from stage to stage, 353 run on one other M6 track, and 599 change tracks on the way. Of their horizontal wire, 183.5 mm lies on M6 and 3.0 mm on M4 and M2. The specification's rule of one track for each bit is therefore not met. The stage-to-stage paths have hundreds of picoseconds to spare, so timing does not depend on it.
+
+Power grid
+----------
+
+Top-signoff-4 left the grid with two DRC misses and, once each slice counted with its own run's 19.08 mW, a drop of 3.63% on VDD and 4.77% on VSS against the top's share of 1.6% (top-ir-1, a run of the power and ir checks on top-route-7 as rebuilt). The per-segment current tables of that run showed where the drop came from. The analysis draws each slice's current from the middle of each of its supply pin shapes, which were the whole M5 straps, so the current entered every strap at the slice's mid-height (y = 95.04 um in slice 0) and ran 9.45 um of strap, at up to 3.7 mA, to the nearest stacks. That part alone was about 15 mV, and the slice's own analysis counts the same strap again. The channels next to the slices read 4 to 10 mV.
+
+The grid was reworked in these steps, each judged by sign-off's own power and ir checks on the layout as built (the slices at 19.08 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - Drop VDD, VSS (limit 1.6%)
+   * - top-ir-1 (top-route-7)
+     - one 8 um M9 strap per net on each bump column, eight stack rows, 2 um M8 pairs, stacks with 25 rows of cuts
+     - 3.63%, 4.77%
+   * - top-ir-2 (top-route-8)
+     - M9 covered with 2 um straps, nine stack rows (one at mid-height), a 0.48 um M8 pair 0.24 um apart on the middle rows, six rows of cuts
+     - 1.47%, 1.56%
+   * - top-signoff-5 (top-route-9)
+     - as top-route-8, with two 0.64 um pairs 1 um apart on the middle rows (M8.S.8 wants 1 um) and eight rows of cuts
+     - 1.44%, 1.66%
+   * - top-ir-3 (top-route-10)
+     - a VSS strap at mid-height and a VDD strap 1.64 um to either side
+     - 1.74%, 1.40%
+   * - top-ir-4 (top-route-11)
+     - as top-route-10, with eleven stack rows
+     - 1.77%, 1.09%
+   * - top-ir-5 (top-route-12)
+     - 2 um M8 pairs on every row, and the slice's supply pins only where the stacks land
+     - 0.80%, 0.81%
+
+As long as the pins were whole straps, the figure followed the strap between mid-height and the nearest stack of each net (0.36, 0.82 and 1.64 um in the runs above), and no M8 arrangement could bring both nets' stacks to mid-height. Top-route-12 builds the top on an abstract of the slice whose supply pins are the pieces of M5 strap under the top's M8 strap of their own net, with the rest of each strap stated as an obstruction (flow/ncg/slice_abstract.tcl). The analysis then draws the slice's current where the stacks land, which is where the budget hands over to the slice's own analysis, and the slice's analysis is fed at those same points (slice-signoff-6). Its worst points are now the top's own cells in the north band, not the slices.
+
+Top-signoff-5 ran whole on top-route-9 and failed only ir (1.66% on VSS). It passed drc with the grid's new shapes::
+
+    PASS  drc          3 of 3 items passed, 2836 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
 
 Results
 -------
@@ -96,13 +135,37 @@ Results
      - +40.4
      - +18.1, +5.4
      - top-signoff-4: FAIL (drc, levels, record)
+   * - top-route-8
+     - as top-route-6, new grid
+     - 0
+     - not kept
+     - +50.4, +7.8
+     - top-ir-2: 1.47%, 1.56%
+   * - top-route-9
+     - as top-route-8
+     - 0
+     - not kept
+     - +45.3, +9.3
+     - top-signoff-5: FAIL (ir)
+   * - top-route-12
+     - supply pins where the stacks land
+     - 0
+     - not kept
+     - +49.2, +10.2
+     - top-signoff-6: electrical (one slew), stopped after lvs
+   * - top-route-13
+     - as top-route-12
+     - 0
+     - not kept
+     - +49.2, +10.2
+     - top-signoff-7: PASS
 
 Extracted figures are the finish stage's own, with both corners in one session. The stopped sign-off runs were ended by hand once their layout was known to change, so that only one whole run went at a time. Each passed every other check that it reached: top-signoff-3, for example, passed slack in every mode and corner, lvs, clocks, sdc, routing, design, bench, coverage and gatesim.
 
 IR maps
 -------
 
-The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-3 (top-route-6), at the workload's own power, fed from the bumps, with red at each rail's worst drop: 35.84 mV (5.12%) on VDD and 27.19 mV (3.88%) on VSS at 0.7 V, against the top's share of 1.6%. Both peaks lie at the centre of the north band, in front of the 586 output ports, where the strap cuts of that run left the top rows without a strap over about 68 um. Top-route-7 keeps cells out of those rows, and top-signoff-4 read at most 0.69% on VDD and 0.65% on VSS over the whole top, still without the slices' power (see below). The slices appear black because the top's analysis stops at their pins.
+The maps below are drawn by ``signoff/checks/ir_map.py`` from the voltage tables of run top-signoff-7 (top-route-13), at the workload's own power with each slice at the 19.08 mW of its own run, fed from the bumps, with red at each rail's worst drop: 5.62 mV (0.80%) on VDD and 5.67 mV (0.81%) on VSS at 0.7 V, against the top's share of 1.6%. The hottest rows lie in the central channel, which holds the second feed-through stage, the clock trunk and the page repeaters, and in the west band. The slices appear black because the top's analysis stops at their pins.
 
 .. image:: ir_ncg_VDD.png
    :alt: Static drop on VDD of the top
@@ -150,4 +213,50 @@ Both DRC rules are broken by the top's power grid, which these runs took as plac
 Top-signoff-4 read the drop without the slices' power, because the levels check did not take over the slice's own run. The configuration now gives each slice the 19.08 mW of that run (slice-signoff-3), and a run of the power and ir checks alone on the same layout then read 3.63% on VDD at slice 0 and 4.77% on VSS at slice 7, against 1.6%. The top's grid therefore needs more metal from the bumps to the slices, before or together with the narrower M9 straps. The functional flat timing across both levels is an own check of the project and was not run here.
 
 After top-signoff-4, two scripts changed only in comments and blank lines, and the layout was built again: the DEF came out byte for byte the same, and the GDS was streamed again from it.
+
+Top-signoff-5 on top-route-9 failed only ir (1.44% on VDD, 1.66% on VSS), as the power grid section above describes, and passed drc. Top-signoff-6 on top-route-12 failed electrical on one feed-through wire of 171 um from the centre stage to the east stage, whose driver was already the largest inverter::
+
+    FAIL  electrical   11 of 13 items passed, 947 s
+            fail slew/func/SS: 1 pins over; worst feed_east.q[508]$_DFF_P_/D 0.3231 ns (at most 0.32)
+
+It was stopped after lvs, once the fix was known. The ECO stage now puts a repeater halfway along such a wire, and top-route-13 differs from top-route-12 by that one BUFx16f and its two rerouted nets. Top-signoff-7 ran every check on top-route-13, in both modes at every corner, with a patience of 2, in about 50 minutes, and passed::
+
+    PASS  ir           2 of 2 items passed, 1937 s
+    PASS  drc          3 of 3 items passed, 2910 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ncg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-4
+     - top-signoff-7
+   * - Setup at SS, func (shift)
+     - +76.7 ps (+4,519 ps)
+     - +45.7 ps (+4,445.7 ps), from ``req_data[22]`` to a dispatcher register
+   * - Hold at FF, func and shift
+     - +9.2 ps
+     - +10.2 ps, between two dispatcher registers on a scan chain
+   * - Port registers' skew from the mean, clock slew at TT
+     - 17.8 ps at SS (limit 50), 33.9 ps (limit 60)
+     - 18.9 ps at SS, 36.9 ps
+   * - Worst slew, func at SS
+     - 386 ps before the ECO of top-route-7
+     - 251.1 ps at ``feed_east.q[509]`` (limit 320)
+   * - Static drop, VDD and VSS (limit 1.6%)
+     - 0.69%, 0.65% without the slices' power
+     - 0.80%, 0.81% with each slice at 19.08 mW
+   * - Power at the workload, all of it (the slices)
+     - 20.9 mW of the top's own cells
+     - 172.7 mW (152.6 mW)
+   * - DRC markers outside the stock rules, in 274 of 1,368 windows
+     - 589 of M6.W.2, 16 of M9.W.5
+     - none
+   * - Router violations, LVS, routing check, levels
+     - 0, pass, pass, fail
+     - 0, pass, pass, pass
+
+The drc check ran its deck on the 274 windows that it draws by default, as in every earlier run. The record check wrote the run's figures to runs/signoff.csv.
 
