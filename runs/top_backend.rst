@@ -210,7 +210,7 @@ Top-signoff-4 ran every check on top-route-7, in both modes at every corner, wit
 
 Both DRC rules are broken by the top's power grid, which these runs took as placement left it: the M6 pads of the via stacks from the 2.0 um M8 straps down to M5 stand 1.93 um tall, and the M9 straps are 8.0 um wide. The levels check waits for a whole run of the slice on the slice GDS that the top merges, and record for a run with ``--record``.
 
-Top-signoff-4 read the drop without the slices' power, because the levels check did not take over the slice's own run. The configuration now gives each slice the 19.08 mW of that run (slice-signoff-3), and a run of the power and ir checks alone on the same layout then read 3.63% on VDD at slice 0 and 4.77% on VSS at slice 7, against 1.6%. The top's grid therefore needs more metal from the bumps to the slices, before or together with the narrower M9 straps. The functional flat timing across both levels is an own check of the project and was not run here.
+Top-signoff-4 read the drop without the slices' power, because the levels check did not take over the slice's own run. The configuration then gave each slice the 19.08 mW of that run (slice-signoff-3), and a run of the power and ir checks alone on the same layout read 3.63% on VDD at slice 0 and 4.77% on VSS at slice 7, against 1.6%. The power grid section above traces that drop and gives the grid that replaced this one.
 
 After top-signoff-4, two scripts changed only in comments and blank lines, and the layout was built again: the DEF came out byte for byte the same, and the GDS was streamed again from it.
 
