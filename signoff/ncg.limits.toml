@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 26000
 
 [limits]
 ir_drop_pct = 1.6
@@ -77,3 +77,7 @@ min = 95.0
 figure = "die_aspect_ratio"
 value = "max(die_width_um / die_height_um, die_height_um / die_width_um)"
 max = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 135400.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 18500
 
 [limits]
 ir_drop_pct = 0.8
@@ -26,3 +26,8 @@ figure = "slice_height_to_width"
 value = "die_height_um / die_width_um"
 min = 1.98
 max = 2.02
+
+[[goal]]
+figure = "die_area_um2"
+min = 11270.0
+max = 11730.0
