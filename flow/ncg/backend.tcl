@@ -24,6 +24,7 @@ proc read_layout_constraints {} {
     set_multicycle_path -hold 9 -from [get_ports scan_en]
     set_wire_rc -signal -layers {M4 M5 M6 M7}
     set_wire_rc -clock -layer M5
+    source tools/repair.tcl
 }
 
 # pin rows

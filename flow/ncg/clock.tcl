@@ -136,6 +136,60 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable {*}$clock_tree_limits
 
+# scan chains by leaf
+# A shift path between flops on different leaves misses hold by the skew and the derates of both clock paths,
+# so each chain now visits the flops of one leaf one after the other: the leaves in the order in which the
+# placed chain first reached them, and the flops of a leaf in their placed order. The first and the last flop
+# keep their places, and with them the chain's ways in from and out to its ports.
+proc next_in_chain {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set through {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend through [$output getNet] }
+                }
+            }
+        }
+        set nets $through
+    }
+    return ""
+}
+set relinked 0
+set chains_relinked 0
+foreach bterm [$design getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set first [next_in_chain [$bterm getNet]]
+    if {$first eq ""} continue
+    set order [list $first]
+    while {[set next [next_in_chain [[[lindex $order end] findITerm QN] getNet]]] ne ""} {
+        lappend order $next
+    }
+    set last [lindex $order end]
+    set groups {}
+    foreach flop [lrange $order 0 end-1] {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set reordered [concat {*}[dict values $groups] [list $last]]
+    set previous [[[lindex $reordered 0] findITerm QN] getNet]
+    foreach flop [lrange $reordered 1 end] {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $previous} {
+            $si disconnect
+            $si connect $previous
+            incr relinked
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+    incr chains_relinked
+}
+puts "scan chains by leaf: $relinked links changed on $chains_relinked chains"
+
 # slice trunk
 # From the clk pin at the south edge one branch runs along the south band to the south row, and one up the
 # central channel to the middle channel and along it to the north row. Each branch splits west and east, one
@@ -233,10 +287,10 @@ report_slice_clocks $build/5_cts_skew.rpt
 report_stage 5_cts_tree
 
 # repair
-# setup at SS, then hold at both corners with a margin for the wires to come
+# The limits on the nets that the trees changed, and setup with the trees built. Hold is repaired on the global
+# routes, where the wires' delays are close to the final ones.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement
 

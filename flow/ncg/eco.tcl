@@ -58,7 +58,10 @@ set before {}
 foreach inst [$design getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 4
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 4 {*}$hold_repair_options
+set_dont_use $delay_cells
 set added {}
 foreach inst [$design getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }

@@ -3,7 +3,7 @@ TOP             := build/ncg
 TOP_VIEWS       := $(TOP)/views
 TOP_RTL         := rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC         := constraints/ncg_func.sdc constraints/ocv.sdc
-TOP_FLOW        := flow/ncg/setup.tcl $(FLOW_LIB)
+TOP_FLOW        := flow/ncg/setup.tcl tools/repair.tcl $(FLOW_LIB)
 TOP_PLACED      := $(TOP)/4_place.def
 SLICE_STACKS    := $(SLICE)/power_stacks.tcl
 

@@ -2,6 +2,7 @@ source flow/ncg/setup.tcl
 source flow/lib/scan.tcl
 open_top_stage 3_pdn
 read_constraints $constraints
+source tools/repair.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # The top's long wires run on M4 to M7 over the slices and channels, so estimates take those layers' values.
@@ -192,6 +193,8 @@ for {set chain $slice_ports} {$chain < $chains} {incr chain} {
 }
 
 # ports and repair
+# Sign-off asks for a buffer at each port that switches. Repair keeps the limits of slew, load and fanout, and
+# mends the paths that miss setup at SS.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
