@@ -137,7 +137,7 @@ Every slice port is registered at both ends. A wire between a slice and a band r
 Test
 ----
 
-The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom: the slice's 3,216 flops give S = 12 chains of 268, and the top's 5,299 ``clk`` flops give 20 chains of 264 or 265, so N = 96 + 20 + 1 = 117. ``scan_in`` and ``scan_out`` bits 0 to 95 belong to the slices (12 for each), 96 to 115 to the top's ``clk`` chains and 116 to its ``reg_clk`` chain. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
+The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom: the slice's 3,216 flops give S = 12 chains of 268, and the top's 5,299 ``clk`` flops give 20 chains of 264 or 265, so N = 96 + 20 + 1 = 117. ``scan_in`` and ``scan_out`` bits 0 to 95 belong to the slices (12 for each), 96 to 115 to the top's ``clk`` chains and 116 to its ``reg_clk`` chain. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. In the top, each chain is ordered again once the clock tree is built, so that it visits the flops of one clock leaf in a row and its shift paths share their clock path. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
 
 Floorplan
 ---------

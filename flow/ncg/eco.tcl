@@ -50,7 +50,7 @@ foreach line $lines {
 
 # hold on extracted wires
 # The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
-# under a small margin on the extracted wires get delay buffers here.
+# under 8 ps on the extracted wires get delay cells here. Sign-off extracts again, and the margin covers that.
 foreach corner $corners {
     read_spef -corner $corner $build/5_route.spef
 }
@@ -60,7 +60,7 @@ foreach inst [$design getInsts] {
 }
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4 {*}$hold_repair_options
+repair_timing -hold -hold_margin 8 {*}$hold_repair_options
 set_dont_use $delay_cells
 set added {}
 foreach inst [$design getInsts] {
