@@ -93,24 +93,103 @@ signoff:
 	done; \
 	exit $$status
 
-# hand-off views of both levels
-HANDOFF := build/handoff
+# hand-off set of both levels
+# It reads the signed-off layouts and the sign-off runs' extraction and IR analysis, and rebuilds neither.
+HANDOFF            := build/handoff
+HANDOFF_WORK       := build/handoff_work
+TOP_HANDOFF_VIEWS  := $(HANDOFF_WORK)/ncg/views
+HANDOFF_MODES      := func shift
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_STA        := sta -no_init -no_splash -exit
+HANDOFF_INPUTS     := $(foreach level,$(SLICE) $(TOP),$(foreach suffix,gds def odb v spef,$(level)/6_final.$(suffix))) \
+                      $(SLICE_VIEWS_DIR)/ncg_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) \
+                      $(USED_VIEWS)/ncg_slice.lef \
+                      $(foreach level,ncg_slice ncg,build/signoff/$(level)/report.json \
+                          $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef) \
+                          $(foreach net,VDD VSS,build/signoff/$(level)/ir/$(net).voltage.csv))
 
 .PHONY: handoff top-views
-top-views: top-final
-	@for corner in SS TT FF; do \
-		flow/stage.sh top_view_$$corner $(TOP) $(TOP)/handoff_views/ncg_$$corner.lib $(TOP)/final.stamp $(TOP_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
-			env BLOCK=ncg VIEWS=$(TOP)/handoff_views CORNER=$$corner MACROS= BLOCKS="ncg_slice $(USED_VIEWS)" \
+top-views:
+	@for corner in $(HANDOFF_CORNERS); do \
+		flow/stage.sh top_view_$$corner $(HANDOFF_WORK)/ncg $(TOP_HANDOFF_VIEWS)/ncg_$$corner.lib $(TOP)/6_final.odb $(TOP)/6_final.spef \
+			$(USED_VIEWS)/ncg_slice.lef $(USED_VIEWS)/ncg_slice_$$corner.lib $(TOP_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
+			env BLOCK=ncg VIEWS=$(TOP_HANDOFF_VIEWS) CORNER=$$corner MACROS= BLOCKS="ncg_slice $(USED_VIEWS)" \
 			DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=constraints/ncg_func.sdc \
-			$(call layout,$(TOP),flow/lib/abstract.tcl) || exit 1; \
+			$(call layout,$(HANDOFF_WORK)/ncg,flow/lib/abstract.tcl) || exit 1; \
 	done
 
-handoff: slice-views top-views
-	@for level in ncg_slice ncg; do mkdir -p $(HANDOFF)/$$level; done
-	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(HANDOFF)/ncg_slice/
-	cp $(SLICE_VIEWS_DIR)/ncg_slice.lef $(SLICE_VIEWS_DIR)/ncg_slice_SS.lib $(SLICE_VIEWS_DIR)/ncg_slice_TT.lib $(SLICE_VIEWS_DIR)/ncg_slice_FF.lib $(HANDOFF)/ncg_slice/
-	cp constraints/ncg_slice_func.sdc constraints/ncg_slice_shift.sdc constraints/ocv.sdc $(HANDOFF)/ncg_slice/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(HANDOFF)/ncg/
-	cp $(TOP)/handoff_views/ncg.lef $(TOP)/handoff_views/ncg_SS.lib $(TOP)/handoff_views/ncg_TT.lib $(TOP)/handoff_views/ncg_FF.lib $(HANDOFF)/ncg/
-	cp constraints/ncg_func.sdc constraints/ncg_shift.sdc constraints/ocv.sdc $(HANDOFF)/ncg/
+# copies of one level: level, layout folder, LEF, Liberty folder
+handoff_copy = \
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds && cp $(2)/6_final.def $(HANDOFF)/$(1)/$(1).def && \
+	cp $(2)/6_final.odb $(HANDOFF)/$(1)/$(1).odb && cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v && \
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_layout.spef && cp $(3) $(HANDOFF)/$(1)/$(1).lef && \
+	for corner in $(HANDOFF_CORNERS); do \
+		cp build/signoff/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef && \
+		cp $(4)/$(1)_$$corner.lib $(HANDOFF)/$(1)/ || exit 1; \
+	done
+
+# standalone constraints of each mode, and their check from an empty folder: level, memories, blocks inside
+handoff_sdc = \
+	for mode in $(HANDOFF_MODES); do \
+		flow/stage.sh sdc_$$mode $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc build/$(1)/6_final.v build/signoff/$(1)/parasitics/SS.spef \
+			$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) constraints/$(1)_$$mode.sdc constraints/ocv.sdc \
+			flow/ncg/handoff_sdc.tcl flow/ncg/handoff_endpoints.tcl flow/lib/platform.tcl -- \
+			env BLOCK=$(1) MODE=$$mode MACROS="$(2)" BLOCKS="$(3)" NETLIST=build/$(1)/6_final.v SPEF=build/signoff/$(1)/parasitics/SS.spef \
+			OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc LATENCY=$(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv COUNT=$(HANDOFF_WORK)/$(1)/$$mode.count \
+			$(HANDOFF_STA) flow/ncg/handoff_sdc.tcl || exit 1; \
+		cp $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc $(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv $(HANDOFF)/$(1)/ || exit 1; \
+		$(call handoff_sdc_check,$(1),$(2),$(3),$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc,$$mode,$$mode) || exit 1; \
+	done
+
+handoff_sdc_check = \
+	mkdir -p $(HANDOFF_WORK)/$(1)/check_$(6) && \
+	(cd $(HANDOFF_WORK)/$(1)/check_$(6) && env ROOT=$(CURDIR) BLOCK=$(1) MACROS="$(2)" BLOCKS="$(foreach word,$(3),$(if $(findstring /,$(word)),$(CURDIR)/$(word),$(word)))" \
+		SDC=$(4) NETLIST=$(CURDIR)/build/$(1)/6_final.v SPEF=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
+		EXPECTED=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(5).count $(HANDOFF_STA) $(CURDIR)/flow/ncg/handoff_sdc_check.tcl > check.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL) ' check.log || echo "FAIL sdc $(4): no verdict, see $(HANDOFF_WORK)/$(1)/check_$(6)/check.log"; \
+		[ $$status -eq 0 ] && grep -q '^PASS ' check.log)
+
+# scan chains from the routed database: level, layout folder, memories, blocks inside, chain lists of the blocks
+handoff_chains = \
+	flow/stage.sh chains $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/$(1)/$(1)_chains.txt $(2)/6_final.odb flow/ncg/handoff_scan.tcl flow/lib/scan.tcl $(5) -- \
+		env MACROS="$(3)" BLOCKS="$(4)" INNER_CHAINS="$(6)" DB=$(2)/6_final.odb OUT=$(HANDOFF_WORK)/$(1)/$(1)_chains.txt \
+		$(call layout,$(HANDOFF_WORK)/$(1),flow/ncg/handoff_scan.tcl) && \
+	cp $(HANDOFF_WORK)/$(1)/$(1)_chains.txt $(HANDOFF)/$(1)/
+
+# IR maps of each rail at the workload, and the power that they rest on
+handoff_ir = \
+	for net in VDD VSS; do \
+		python3 -B signoff/checks/ir_map.py build/signoff/$(1)/ir/$$net.voltage.csv $$net 0.7 $(HANDOFF)/$(1)/$(1)_ir_$$net.png --pixel 0.5 || exit 1; \
+	done && \
+	python3 -B flow/ncg/handoff_power.py build/signoff/$(1) --layout build/$(1)/6_final.def --summed $(HANDOFF_WORK)/ir_summed.txt \
+		--maps $(HANDOFF)/$(1)/$(1)_ir_VDD.png $(HANDOFF)/$(1)/$(1)_ir_VSS.png > $(HANDOFF)/$(1)/$(1)_ir.txt
+
+# a copy of the slice's func constraints with one line cut short must fail the check
+handoff_bad_sdc = \
+	awk '/^set_output_delay/ && !cut { print substr($$0, 1, int(length($$0) / 2)); cut = 1; next } { print }' \
+		$(HANDOFF)/ncg_slice/ncg_slice_func.sdc > $(HANDOFF_WORK)/ncg_slice/broken_func.sdc && \
+	if $(call handoff_sdc_check,ncg_slice,$(MACROS),,$(CURDIR)/$(HANDOFF_WORK)/ncg_slice/broken_func.sdc,func,broken); then \
+		echo "FAIL sdc check: it passed a copy with a broken line"; exit 1; \
+	else echo "PASS sdc check: it failed on a copy with a broken line"; fi
+
+handoff: top-views
+	@for input in $(HANDOFF_INPUTS); do \
+		[ -f $$input ] || { echo "make handoff: $$input is missing; make signoff builds it, with both levels' sign-off runs"; exit 1; }; \
+	done
+	@for level in ncg_slice ncg; do \
+		python3 -B flow/ncg/handoff_power.py build/signoff/$$level --layout build/$$level/6_final.def --check || exit 1; \
+		rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level $(HANDOFF_WORK)/$$level; \
+	done
+	@$(call handoff_copy,ncg_slice,$(SLICE),$(USED_VIEWS)/ncg_slice.lef,$(SLICE_VIEWS_DIR))
+	@$(call handoff_copy,ncg,$(TOP),$(TOP_HANDOFF_VIEWS)/ncg.lef,$(TOP_HANDOFF_VIEWS))
+	@$(call handoff_sdc,ncg_slice,$(MACROS),)
+	@$(call handoff_sdc,ncg,,ncg_slice $(SLICE_VIEWS_DIR))
+	@$(handoff_bad_sdc)
+	@$(call handoff_chains,ncg_slice,$(SLICE),$(MACROS),,,)
+	@$(call handoff_chains,ncg,$(TOP),,ncg_slice $(USED_VIEWS),$(HANDOFF_WORK)/ncg_slice/ncg_slice_chains.txt,ncg_slice $(HANDOFF_WORK)/ncg_slice/ncg_slice_chains.txt)
+	@python3 -B flow/ncg/handoff_pins.py $(SLICE)/6_final.def $(HANDOFF)/ncg_slice/ncg_slice.lef > $(HANDOFF)/ncg_slice/ncg_slice_pins.rst
+	@python3 -B flow/ncg/handoff_pins.py $(TOP)/6_final.def $(HANDOFF)/ncg/ncg.lef > $(HANDOFF)/ncg/ncg_pins.rst
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run build/signoff/ncg --slice-run build/signoff/ncg_slice > $(HANDOFF_WORK)/ir_summed.txt
+	@$(call handoff_ir,ncg_slice)
+	@$(call handoff_ir,ncg)
 	@ls -l $(HANDOFF)/*

@@ -1,50 +1,319 @@
 Tegu-NCG integration notes
 ==========================
 
-The engine is delivered as one hardened top ``ncg`` that contains eight copies of the hardened slice ``ncg_slice``. The accelerator places four engines, one per memory channel. This note gives what the chip needs to place, connect, clock, power and test one engine.
+The engine is delivered as one hardened top ``ncg`` of 377.136 x 352.080 um that contains eight copies of the hardened slice ``ncg_slice``. The accelerator places four engines, one per memory channel. This note gives what the chip needs to place, connect, clock, power and test one engine. Its figures come from the signed-off layouts of slice-route-7 (sign-off run slice-signoff-6) and top-route-13 (sign-off run top-signoff-7), as listed in the run table. Each table names its source, so that a later run replaces it table by table.
 
 Views
 -----
 
-``make handoff`` builds the views of each level into ``build/handoff/``: GDS, LEF abstract, Liberty per corner, netlist, SPEF and the SDC of each mode. The slice's views are used inside the top only. The README states which views have been built and signed off.
+``make handoff`` builds the views of both levels into ``build/handoff/ncg`` and ``build/handoff/ncg_slice`` from the signed-off layouts. It rebuilds no layout and reads the extraction and IR analysis of the sign-off runs in ``build/signoff/ncg`` and ``build/signoff/ncg_slice``, so ``make signoff`` must have run first. The target stops with the name of the first missing file, and also when a sign-off run was not made on the current layout or does not end SIGNOFF PASS. The slice's views serve inside the top only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``LEVEL`` is ``ncg`` or ``ncg_slice``)
+     - Contents
+     - Made by
+   * - ``LEVEL.gds``
+     - Layout. The top's stream holds the slice's own GDS in each slice.
+     - the flow's GDS stage
+   * - ``LEVEL.lef``
+     - Abstract. The slice's is the copy that the top was routed against, with real shapes in a 1 um band in front of each pin row and the M5 supply straps as pins only where the top's stacks land.
+     - the layout tool (``flow/lib/abstract.tcl``, ``flow/ncg/slice_abstract.tcl``)
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing models, one per corner, from the routed netlist and the router's extraction (``LEVEL_layout.spef``), in the functional mode
+     - the layout tool (``flow/lib/abstract.tcl``)
+   * - ``LEVEL.v``
+     - Routed netlist, without taps and fillers. The top instantiates ``ncg_slice``, whose netlist is the slice's own.
+     - the flow's final stage
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Sign-off parasitics. Sign-off extracts once with OpenRCX and the kit's ``rcx_patterns.rules``, with its own via resistances, and the kit has one rule set, so the three files are identical.
+     - sign-off's extraction
+   * - ``LEVEL_layout.spef``
+     - The router's own extraction, with the same rules file. Sign-off sets the via resistances itself, so the two differ there. The timing models rest on this one.
+     - the flow's final stage
+   * - ``LEVEL.def``
+     - Routed design database in DEF, readable by OpenROAD
+     - the flow's final stage
+   * - ``LEVEL.odb``
+     - Routed design database in the layout tool's own format. OpenROAD cannot read it, so use the DEF with the LEFs.
+     - the layout tool
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode that stand alone (see Hand-off constraints)
+     - ``flow/ncg/handoff_sdc.tcl``
+   * - ``LEVEL_func_latency.tsv``, ``LEVEL_shift_latency.tsv``
+     - Mean clock arrival at the registers and the reference register's own latency, per corner
+     - ``flow/ncg/handoff_sdc.tcl``
+   * - ``LEVEL_chains.txt``
+     - Scan chains traced in the routed database
+     - ``flow/ncg/handoff_scan.tcl``
+   * - ``LEVEL_pins.rst``
+     - Signal pins by edge and layer, with the DEF checked against the LEF
+     - ``flow/ncg/handoff_pins.py``
+   * - ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``, ``LEVEL_ir.txt``
+     - Static drop maps of each rail at the peak workload, and the workload and power that they rest on
+     - sign-off's IR analysis, ``flow/ncg/handoff_power.py``
+
+Some views rest on models that are not signed off at every corner:
+
+* The SRAMs (``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128``) have a typical Liberty view only, which every corner reads with 10% cell derates. Every SS and FF timing figure that passes an SRAM is therefore an estimate, in the slice's Liberty, in the top's Liberty (which contains the slice's) and in both levels' SDC checks. The SRAMs' power is their Liberty figure, so the power and IR figures are estimates as well.
+* The top was placed, routed, extracted and timed with each slice as its abstract and its Liberty view. The top's SPEF ends at the slice pins, its Liberty views take the slices' timing from ``ncg_slice_*.lib``, and the top's DRC and LVS ran on the merged GDS, with each slice's inside resting on the slice's own sign-off run of that same GDS.
+* The SRAMs are black boxes in both GDS files. Their LEF pins stand in for them in DRC and LVS.
 
 Placement and pins
 ------------------
+
+The engine is a hard block in R0. Signal pins are on M4, M5 and M6, and M8 and M9 carry power only. M7 is used inside the top but holds no pins. The counts below are made by ``flow/ncg/handoff_pins.py`` from ``build/ncg/6_final.def`` and the hand-off LEF of top-route-13, and the script fails if the two disagree on a pin's layer or edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
+     - Pins
      - Ports
    * - West
-     - ``ft_in_data``, ``ft_in_ctrl``, ``page_*``
+     - M4
+     - 273
+     - ``page_addr`` (8), ``page_data`` (256), ``page_last``, ``page_ready``, ``page_region`` (3), ``page_slice`` (3), ``page_valid``
+   * - West
+     - M6
+     - 528
+     - ``ft_in_ctrl`` (16), ``ft_in_data`` (512)
    * - East
-     - ``ft_out_data``, ``ft_out_ctrl``
-   * - North
-     - ``out_*``
+     - M6
+     - 528
+     - ``ft_out_ctrl`` (16), ``ft_out_data`` (512)
    * - South
-     - ``clk``, ``rst_n``, ``reg_*``, ``req_*``, ``scan_*``
+     - M5
+     - 365
+     - ``clk``, ``reg_ack``, ``reg_addr`` (8), ``reg_clk``, ``reg_rdata`` (32), ``reg_req``, ``reg_rst_n``, ``reg_wdata`` (32), ``reg_write``, ``req_data`` (48), ``req_ready``, ``req_valid``, ``rst_n``, ``scan_en``, ``scan_in`` (117), ``scan_mode``, ``scan_out`` (117)
+   * - North
+     - M5
+     - 586
+     - ``out_credit``, ``out_data`` (512), ``out_lane`` (64), ``out_tag`` (8), ``out_valid``
 
-Feed-through bit i enters and leaves on the same M6 track, so engines that abut east to west connect by abutment. The neighbours' flops are expected at the abutting edges, which the 350 ps budget of the ``ft_*`` ports assumes. Signal pins are on M4 to M7. M8 and M9 carry power only.
+The 2,280 signal pins are listed by name and position in the DEF and the LEF.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` enters at the centre of the south edge and ``reg_clk`` beside it. Port budgets count from the mean clock arrival at the port registers, so the chip's tree should deliver ``clk`` to the engine's pin with the latency that its own port registers see.
+``clk`` enters at 188.556 um on the south edge and ``reg_clk`` at 190.812 um beside it. The port budgets count from the mean clock arrival at the engine's registers, so the chip's tree must deliver ``clk`` to the engine's pin early by the insertion delay below, as it does for its own registers, for the budgets to hold. The mean and the reference register come from the session that wrote the func constraints (``ncg_func_latency.tsv``), and the range from the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path`` at 0 ps input transition, all registers of the engine, slices included), both of top-route-13.
 
-``rst_n`` and ``reg_rst_n`` are asynchronous and are synchronized inside, on both edges. Each must be held low for at least four cycles of every clock that uses it (``rst_n``: four ``clk`` and four ``reg_clk`` cycles), and the clocks must run during reset. After ``rst_n`` rises, the output receiver must wait before it grants credits, as the interface document's section on core reset timing states: its first ``out_credit`` pulse may come at the sixth ``clk`` edge after the rise at the earliest.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean at the registers (ps)
+     - ``clk`` over all registers (ps)
+     - ``reg_clk`` mean (ps)
+   * - SS
+     - 440.9
+     - 350.0 to 447.3
+     - 29.8
+   * - TT
+     - 324.1
+     - 261.0 to 330.8
+     - 21.6
+   * - FF
+     - 255.9
+     - 208.9 to 264.9
+     - 16.8
+
+Sign-off measured the registers on port paths (2,424 of them) within 18.9 ps of the mean at SS, against a limit of 50 ps.
+
+Port budgets
+------------
+
+Every budget counts from the ``clk`` edge at the mean arrival above (``reg_clk`` for the register port). An input budget is the time after that edge by which the chip's driving flop and wire must have delivered the input at the pin. An output budget is the time that the chip's wire and capturing flop may take from the pin, its setup and the clock skew to the engine included. Minimum delays are 0 ps for every port, so the chip's hold paths must take no less than 0 ps after the same edge. Inputs are modelled as driven by BUFx2_ASAP7_75t_L and outputs as loaded by 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget (ps)
+     - Output budget (ps)
+   * - ``page_*``
+     - ``clk``
+     - 450
+     - 450 (``page_ready``)
+   * - ``req_*``
+     - ``clk``
+     - 400
+     - 400 (``req_ready``)
+   * - ``out_*``
+     - ``clk``
+     - 500 (``out_credit``)
+     - 500
+   * - ``ft_in_*``, ``ft_out_*``
+     - ``clk``
+     - 350
+     - 350
+   * - ``scan_en``, ``scan_mode``, ``scan_in[115:0]``, ``scan_out[115:0]``
+     - ``clk``
+     - 500
+     - 500
+   * - ``reg_*``, ``scan_in[116]``, ``scan_out[116]``
+     - ``reg_clk``
+     - 5,000
+     - 5,000
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - 1,000 to the first synchronizer stage
+     - none
+
+In ``shift`` both clocks run at 10 ns, and every port is budgeted at 5,000 ps on its clock. Paths between ``clk`` and ``reg_clk`` are bounded to one ``clk`` period after the register budget and carry no hold check. The engine's side of every budget met sign-off at SS and FF with the slack that the README gives.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized inside on both edges by two flops on each clock that uses them. The clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles and 4 ``reg_clk`` cycles (40 ns)
+     - Core reset. The feed-through keeps running.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Drops an open register handshake.
+
+Every ``clk`` register leaves reset at the fourth ``clk`` edge after the synchronizer first samples ``rst_n`` high. A synchronizer can take the rise one edge late, so the output receiver, counting from the first ``clk`` edge after the rise, must send its first ``out_credit`` pulse at its sixth edge or later (Tegu-NCG interface, Core reset timing).
+
+Feed-through
+------------
+
+The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three ``clk`` register stages: the first in the west band, the second in the central vertical channel and the third in the east band. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. check-feedthrough found exactly three stages on all 528 bits of top-route-13's netlist.
+
+Engines abut east to west. Pin ``ft_out_*[i]`` stands at the same height on the east edge as ``ft_in_*[i]`` on the west edge (all 528 pairs in the DEF of top-route-13), on M6, so abutting engines connect pin to pin without routing. The 350 ps budget on both sides assumes the neighbour's stage flops at the abutting edges, and the two engines' ``clk`` pins must be fed with the same insertion delay, because the chip's tree skew between them eats into that budget directly. Inside the engine the bits do not keep one M6 track from west to east (94 of 1,052 stage-to-stage wires do, top-route-12), which the abutment does not need.
 
 Power
 -----
 
-The engine expects bumps over its whole area at 50 um pitch, VDD and VSS alternating, 8 x 7 of them centred at x = 13.568 + 50 i um and y = 26.04 + 50 j um, with VDD where i + j is even. Each lands on the three 2 um M9 straps of its own net under a 16 um pad. Its static drop at 1.25 times the peak workload is budgeted at 3% per rail in total, 1.6% at the workload's own power for the top's grid and 0.8% inside each slice. The chip's grid above the engine is not part of this budget.
+The engine expects bumps over its whole area at 50 um pitch, VDD and VSS alternating, 8 x 7 of them centred at x = 13.568 + 50 i um and y = 26.04 + 50 j um (i = 0 to 7, j = 0 to 6), with VDD where i + j is even. Each lands on the three 2 um M9 straps of its own net under a 16 um pad. The IR analyses feed each bump at nine points along each of those straps (``signoff/ncg.power.toml``, generated from the top's grid).
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power, so 2.4% at the workload's own power. The engine takes all of it, 1.6% for the top's grid from the bumps to the stacks and 0.8% inside each slice. The chip's grid and bumps above M9 must therefore add no drop of their own to this budget, or the budget must be shared anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top at the workload (limit 1.6%)
+     - Slice at the workload (limit 0.8%)
+     - Summed at 1.25 times (limit 3%)
+   * - VDD
+     - 0.803%
+     - 0.668%
+     - 1.18%
+   * - VSS
+     - 0.810%
+     - 0.750%
+     - 1.31%
+
+The top's and slice's figures are from top-signoff-7 and slice-signoff-6, and the sums from check-ir on both runs (the top's drop at the worst slice's supply pins plus the slice's own). The maps ``ncg_ir_VDD.png``, ``ncg_ir_VSS.png`` and the slice's own show each rail from no drop (blue) to its worst drop (red).
+
+The peak workload is the testbench's sustained run (``test=workload``, seed 1): all eight slices copy 16-byte list beats as fast as the output takes them, the output runs at full rate and the feed-through carries random data every cycle. Its activity over 17,961 ns, at TT with ``clk`` at 1 ns, gives the engine's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Eight slices, 19.08 mW each (SRAMs 16.99 mW of it, at their Liberty figure)
+     - 152.64
+   * - Top's own logic (clock 2.20, registers 5.80, logic 12.01)
+     - 20.01
+   * - Engine
+     - 172.65
 
 Test
 ----
 
-``scan_en`` and ``scan_mode`` are held high for shift. ``scan_mode`` holds both reset synchronizers released, and ``scan_en`` opens every clock gate. Each slice has S chains and the top has its own, one of them on ``reg_clk``, all on ``scan_in`` and ``scan_out``. Chains use scan flops with only an inverted output, so each chain inverts data an odd or even number of times as its stitching gives, which the chain list records.
+.. list-table::
+   :header-rows: 1
 
-Neighbouring scan engine
-------------------------
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``reg_clk`` 10 ns
+   * - Shift
+     - 1
+     - 1
+     - both 10 ns
 
-The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three register stages. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. Its flops are on the scan chains, so the bus does not pass while the engine shifts scan data, and the chip's test mode must allow for that.
+``scan_en`` opens every clock gate and selects the scan input of every scan flop. ``scan_mode`` holds the reset synchronizers released, and their flops are on no chain.
+
+The chains below are traced by ``flow/ncg/handoff_scan.tcl`` in the routed databases of slice-route-7 and top-route-13, from each ``scan_in`` pin through SI and QN and any buffers and inverters to its ``scan_out``. ``ncg_chains.txt`` lists the order of the flops of each chain, and each top chain that runs through a slice names the slice and the slice's chain, whose order is in ``ncg_slice_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 95, chain 12 n + k through slice n's chain k
+     - ``clk``
+     - 268
+     - true
+   * - 96
+     - ``clk``
+     - 264
+     - true
+   * - 97 to 115
+     - ``clk``
+     - 265
+     - inverted
+   * - 116
+     - ``reg_clk``
+     - 1
+     - inverted
+
+The scan flops (SDFHx1 to SDFHx3) have an inverted output only, so every flop inverts the data that it passes on. No chain has an inverter between flops, so a chain's output is inverted where it holds an odd number of flops. The chains hold 31,028 flops in all.
+
+Hand-off constraints
+--------------------
+
+The committed constraints in ``constraints/`` count port delays from the built clock tree through a helper of the sign-off installation, which chooses the register whose clock arrival is nearest the mean at every corner. The hand-off files have these delays resolved: ``flow/ncg/handoff_sdc.tcl`` reads the committed constraints in OpenSTA on the routed netlist with sign-off's parasitics at SS, TT and FF together, and writes them out with ``write_sdc``. Each port delay then names its reference register with ``-reference_pin`` (for example ``feed_centre.q[210]$_DFF_P_/CLK`` for ``clk`` in the top's func mode), so any timer that reads the routed netlist finds the same reference at every corner. Times are in ps and capacitances in fF, as ``set_units`` states on the first line. The files hold no ``source`` command and no path, and they keep the clocks propagated. The reasons for the exceptions are in the committed constraints only.
+
+``make handoff`` checks each file from an empty folder: OpenSTA reads the routed netlist, the SS Liberty and the SS parasitics, then the file alone, and the check fails on any warning or error while reading, and unless it finds the same number of constrained endpoints (setup and hold) as the committed constraints gave, and ``report_checks`` reports paths. A copy of the slice's func file with one line cut in half is checked as well and must fail. For top-route-13 and slice-route-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Setup endpoints
+     - Hold endpoints
+   * - ``ncg_func.sdc``
+     - 14,484
+     - 14,447
+   * - ``ncg_shift.sdc``
+     - 5,462
+     - 5,425
+   * - ``ncg_slice_func.sdc``
+     - 7,085
+     - 7,085
+   * - ``ncg_slice_shift.sdc``
+     - 1,278
+     - 1,278
+
+What was not checked
+--------------------
+
+* DRC ran the deck on sampled windows only: 274 of the top's 1,368 and 36 of the slice's 128. Other samples were not run.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, and extracted no device. The inside of each slice rests on the slice's own sign-off run of the same GDS.
+* The SRAMs have no layout and a typical timing view only (see Views).
+* The ``.odb`` files are in the layout tool's own format, which OpenROAD cannot read. Nothing in the hand-off set reads them.
+* The timing models rest on the router's extraction and not on sign-off's, which differ in the via resistances. They were not compared.
+* The path from one engine's ``ft_out_*`` to an abutting engine's ``ft_in_*`` was not timed as one path. Each side was timed against its own 350 ps budget only.
+* The power is from activity without cell delays, so glitch power is left out. The IR analysis is static, with ideal supplies at the bumps.
+* Sign-off counted 28,967 timed endpoints on the top, and the hand-off check 28,931 with the same constraints in OpenSTA. The difference was not traced.
