@@ -115,4 +115,4 @@ top-final: top-eco
 SIGNOFF_CORES ?= 4
 
 top-signoff: top-final
-	signoff run signoff/ncg.toml -j $(SIGNOFF_CORES) --out build/signoff/ncg
+	signoff run signoff/ncg.toml -j $(SIGNOFF_CORES) --record --out build/signoff/ncg
