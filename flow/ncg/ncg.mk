@@ -82,7 +82,7 @@ top-cts: top-place
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/clock.tcl)
 
 top-route: top-cts
-	@flow/stage.sh route $(TOP) $(TOP)/5_route.odb $(TOP)/cts.stamp flow/ncg/route.tcl $(BACKEND_FILES) -- \
+	@flow/stage.sh route $(TOP) $(TOP)/5_route.odb $(TOP)/cts.stamp flow/ncg/route.tcl flow/ncg/feedthrough.tcl $(BACKEND_FILES) -- \
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/route.tcl)
 
 top-eco: top-route

@@ -17,11 +17,29 @@ set span [expr {$dbu / 2}]
 set pin_blockages {}
 set m5 [[$design getTech] findLayer M5]
 set m6 [[$design getTech] findLayer M6]
+# The feed-through tracks, at the heights of the ft_in pins, stay open two tracks to each side, because a
+# blockage counts as wide metal and needs 72 nm.
+set feed_tracks {}
+foreach bterm [$design getBTerms] {
+    if {![string match ft_in_* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend feed_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set clearance [expr {2 * [$m6 getPitch]}]
 foreach window $windows {
     lassign $window left bottom right top edge
     set low [expr {max(0, $edge - $span)}]
     set high [expr {min($die_height, $edge + $span)}]
-    lappend pin_blockages [odb::dbObstruction_create $design $m6 $left $low $right $high]
+    foreach track [lsort -integer $feed_tracks] {
+        if {$track + $clearance <= $low || $track - $clearance >= $high} continue
+        if {$track - $clearance > $low} {
+            lappend pin_blockages [odb::dbObstruction_create $design $m6 $left $low $right [expr {$track - $clearance}]]
+        }
+        set low [expr {$track + $clearance}]
+    }
+    if {$low < $high} {
+        lappend pin_blockages [odb::dbObstruction_create $design $m6 $left $low $right $high]
+    }
 }
 dict for {name ys} $west_rows {
     set box [[$design findInst $name] getBBox]
@@ -64,6 +82,9 @@ report_checks -path_delay min -group_path_count 10 -format end >> $report
 # the kit's technology LEF states no antenna rules, so this only confirms that
 check_antennas
 
+# feed-through wires on their tracks, held as special nets through detailed routing
+source flow/ncg/feedthrough.tcl
+
 # detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc.rpt -verbose 1
 
@@ -72,6 +93,10 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build
 foreach blockage $pin_blockages {
     odb::dbObstruction_destroy $blockage
 }
+
+# The feed-through wires become ordinary routed wires again, and a last pass checks them with the rest.
+release_feed_through
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_route_drc_released.rpt -verbose 1
 save_stage 5_route
 
 # slews on extracted wires, for the ECO stage
