@@ -456,3 +456,63 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,783 die, 44,364 cells of the top's own
      - top_backend.rst
+   * - top-cells-1
+     - ncg
+     - GDS in a scratch build: no crosstalk cures, hold repaired on global routes only
+     - +70.3 extracted
+     - 0
+     - +7.1 extracted
+     - 0
+     - 0
+     - 132,783 die, 29,980 cells of the top's own
+     - top_cells.rst
+   * - top-cells-2
+     - ncg
+     - GDS in a scratch build: as top-cells-1, with delay cells for hold and chains by clock leaf
+     - +49.0 extracted
+     - 0
+     - +9.9 extracted
+     - 0
+     - 0
+     - 132,783 die, 27,709 cells of the top's own
+     - top_cells.rst
+   * - top-cells-3
+     - ncg
+     - GDS in a scratch build: as top-cells-2, hold cells only where an end misses its margin
+     - +73.0 extracted
+     - 0
+     - +4.1 extracted
+     - 0
+     - 0
+     - 132,783 die, 23,463 cells of the top's own
+     - top_cells.rst
+   * - top-cells-4
+     - ncg
+     - GDS in a scratch build: as top-cells-3, with the same hold settings in setup repair
+     - +71.3 extracted
+     - 0
+     - +3.3 extracted
+     - 0
+     - 0
+     - 132,783 die, 22,751 cells of the top's own
+     - top_cells.rst
+   * - top-cells-5
+     - ncg
+     - GDS from synthesis with make at four threads: as top-cells-4, ECO hold margin 8 ps
+     - +71.3 extracted
+     - 0
+     - +7.4 extracted
+     - 0
+     - 0
+     - 132,783 die, 23,123 cells of the top's own
+     - top_cells.rst
+   * - top-ft-2
+     - ncg
+     - GDS from synthesis with make at four threads: as top-cells-5, feed-through wires drawn on their tracks
+     - +57.9 extracted
+     - 0
+     - +7.3 extracted
+     - 0
+     - 0
+     - 132,783 die, 22,771 cells of the top's own
+     - top_backend.rst

@@ -40,7 +40,16 @@ The repairs add many buffers. The top of top-route-7 places 47,169 cells of its 
 Feed-through tracks
 -------------------
 
-No step holds the feed-through wires to their tracks. The router routes them and the finish stage counts what it did, on the 1,053 of the 1,056 held stage-to-stage wires that a trace from the ``ft_in`` ports finds (top-route-7): 101 keep their bit's M6 track from stage to stage, 353 run on one other M6 track, and 599 change tracks on the way. Of their horizontal wire, 183.5 mm lies on M6 and 3.0 mm on M4 and M2. The specification's rule of one track for each bit is therefore not met. The stage-to-stage paths have hundreds of picoseconds to spare, so timing does not depend on it.
+Up to top-route-13 no step held the feed-through wires to their tracks. The router routed them and the finish stage counted what it did, on the 1,053 of the 1,056 held stage-to-stage wires that a trace from the ``ft_in`` ports finds (top-route-7): 101 kept their bit's M6 track from stage to stage, 353 ran on one other M6 track, and 599 changed tracks on the way. The router has no per-net track constraint, and it moves wires of type FIXED like any other.
+
+The route stage now draws the 1,056 wires by script (flow/ncg/feedthrough.tcl) after global routing and before detailed routing: each runs on its bit's M6 track, the height of its ``ft_in`` pin, from above the driver's output pin to above the next flop's D pin, with a short stair of stubs and vias down to each pin on the nearest M2 to M5 tracks that keep clear of the power rails, the stacks and the stage cells' own M2. The nets are special while the routers run, so both route around them as fixed metal, and after detailed routing they are written back as ordinary routed wires, so that extraction, the netlist and the DEF's nets see them. A last detailed-route pass then checks them with the rest. The pin blockages of the route stage leave each feed-through track open two tracks to either side.
+
+On a scratch build of the committed flow (top-ft-2, at four threads) all 1,056 wires kept their track at the finish stage, the router and the ECO stage ended with no violation, and no stage driver had to be resized for slew::
+
+    held feed-through wires traced from the ft_in ports: 1056
+    on their bit's M6 track: 1056
+    on one other M6 track: 0
+    on several M6 tracks: 0
 
 Power grid
 ----------

@@ -102,4 +102,6 @@ Results
 
 Own cells also count 12,623 from synthesis, 2,191 port buffers and 467 clock buffers in every run from top-cells-1 on. After top-cells-4 the ECO stage's hold margin went from 4 to 8 ps, since sign-off extracts again. Top-cells-4's remaining hold cells serve the slices' paths into the assembler (837 at 474 ends), ``ft_in_data`` (512 at 512 ends) and ``page_data`` (221 at 367 ends). The shift paths that kept cells are those between leaves (about 200).
 
-These runs used eight threads and the scratch folders build/exp_a to build/exp_d. Sign-off of the release build, which runs the same stages at four threads, is recorded in runs/runs.rst.
+Top-cells-5 ran the committed flow from synthesis with make at four threads, the ECO margin at 8 ps: 23,123 own cells (2,354 for hold, 446 of them from the ECO stage), setup +71.3 ps and hold +7.4 ps after extraction. Top-ft-2 added the feed-through wiring (runs/top_backend.rst): 22,771 own cells, setup +57.9 ps and hold +7.3 ps.
+
+Top-cells-1 to -4 used eight threads and the scratch folders build/exp_a to build/exp_d. Sign-off of the release build, which runs the same stages at four threads, is recorded in runs/runs.rst.
