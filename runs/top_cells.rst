@@ -30,7 +30,7 @@ On top-route-13 the added cells were:
      - 370
      - the trees and the slices' trunk
 
-The hold paths read at FF took back only 6 to 7 ps of clock pessimism. Port paths have no common clock path at all: their budgets count from the mean clock arrival, and the capture register's whole latency of about 260 ps at FF is derated by 5%. Paths from the slices share only the clock pin and the first trunk buffer with the assembler's registers, since the slice's own tree lies inside its timing view. Scan neighbours sat on different leaves.
+The D-pin paths above are functional paths, and the SI paths are shift paths, both timed at FF in one session with the scan enable free. They took back only 6 to 7 ps of clock pessimism, which with 5% derates on both sides means about 65 ps of common clock path, so about 190 ps of a capture register's 255 ps of latency at FF were not shared with its launch. Port paths have no common clock path at all: their budgets count from the mean clock arrival, and the capture register's whole latency of about 260 ps at FF is derated by 5%. Paths from the slices share only the clock pin and the first trunk buffer with the assembler's registers, since the slice's own tree lies inside its timing view. Scan neighbours sat on different leaves.
 
 Read on the global routes before any hold repair (top-cells-2's clock tree), the worst end missed hold by 24 ps at FF and 28 ps at SS, and 1,847 ends were under a 5 ps margin. A hold repair of those routes alone took 5,116 cells, or 1,486 when only the ends under the margin got cells. By default the repair also pads ends that meet the margin narrowly, and the repair on placement estimates at the clock stage added thousands more that the routes did not need. Setup repair on the global routes ends with a hold pass of its own, which took 1,714 buffers before the hold repair ran.
 
