@@ -1,6 +1,6 @@
 include = ["signoff/ncg.limits.toml", "signoff/ncg.power.toml"]
 design = "design.json"
-# the top reads eight slices and about 47,000 cells of its own flat, over twice the slice's size
+# the top reads eight slices and about 23,000 cells of its own flat, over twice the slice's size
 patience = 2
 
 [files]
