@@ -5,20 +5,20 @@ ncg,bench_output_beat_pct,100
 ncg,bench_output_lane_fill_pct,100
 ncg,bench_workload_window_end_ns,12590
 ncg,bench_workload_window_start_ns,8590
-ncg,cell_area_um2,6020.36
+ncg,cell_area_um2,3733.81
 ncg,core_area_um2,132782
 ncg,die_area_um2,132782
 ncg,die_aspect_ratio,1.07117
 ncg,excepted_endpoints,692
 ncg,exceptions,16
-ncg,hold_slack_ns,0.010158
+ncg,hold_slack_ns,0.000752
 ncg,max_delays_ns,32
 ncg,period_ns,1
-ncg,power_mw,172.654
-ncg,setup_slack_ns,0.045721
+ncg,power_mw,168.895
+ncg,setup_slack_ns,0.069873
 ncg,synth_cells,12903
 ncg,timed_endpoints,28967
-ncg,wire_length_um,794783
+ncg,wire_length_um,771916
 ncg_slice,bench_cycles,17961
 ncg_slice,bench_flat_value_beats_per_100_cycles,49
 ncg_slice,bench_output_beat_pct,100
