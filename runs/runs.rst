@@ -516,3 +516,43 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,783 die, 22,771 cells of the top's own
      - top_backend.rst
+   * - slice-route-8
+     - ncg_slice
+     - GDS in make-signoff-1 from a clean checkout of 326b71e, identical to slice-route-7
+     - +92.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 11,431 die, 12,928 cells
+     - release.rst
+   * - slice-signoff-7
+     - ncg_slice
+     - sign-off of slice-route-8 in make-signoff-1: PASS
+     - +92.0
+     - 0
+     - +9.4
+     - not run
+     - 0
+     - 11,431 die, 2,082 um2 of cells
+     - release.rst
+   * - top-route-14
+     - ncg
+     - GDS in make-signoff-1 from a clean checkout of 326b71e, identical to top-ft-2
+     - +57.9 extracted
+     - 0
+     - +7.3 extracted
+     - 0
+     - 0
+     - 132,783 die, 22,771 cells of the top's own
+     - release.rst
+   * - top-signoff-8
+     - ncg
+     - sign-off of top-route-14 in make-signoff-1: PASS, recorded
+     - +69.9
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 132,783 die, 22,771 cells of the top's own
+     - release.rst

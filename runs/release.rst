@@ -1,0 +1,84 @@
+Release 1.0
+===========
+
+Make-signoff-1 ran ``make signoff`` in a fresh clone of commit 326b71e with an empty build folder, at four layout threads. It built the slice (slice-route-8) and the top (top-route-14) from the sources to GDS, ECO stages included, ran each level's whole sign-off (slice-signoff-7, and top-signoff-8 with ``--record``), drew the IR maps and ran the own checks. It took about 2 hours 20 minutes, while CI and two further DRC samples ran beside it, and ended with exit 0.
+
+The slice came out identical to slice-route-7 (the same figures to the last digit), since no input of its flow changed. The top differs from top-route-13 by the repair settings and the chain order of runs/top_cells.rst and by the feed-through wiring of runs/top_backend.rst, and is identical to the scratch build top-ft-2.
+
+Sign-off
+--------
+
+Slice-signoff-7::
+
+    PASS  slack        36 of 36 items passed, 184 s
+    PASS  lvs          7 of 7 items passed, 260 s
+    PASS  drc          3 of 3 items passed, 558 s
+            note: the deck ran on 36 of the die's 128 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 676 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top-signoff-8::
+
+    PASS  lvs          7 of 7 items passed, 1070 s
+            note: traced to their pins, and not checked inside: ncg_slice
+    PASS  electrical   13 of 13 items passed, 1502 s
+    PASS  slack        36 of 36 items passed, 1503 s
+    PASS  ir           2 of 2 items passed, 1777 s
+    PASS  clocks       16 of 16 items passed, 2208 s
+    PASS  mutants      2 of 2 items passed, 3577 s
+    PASS  drc          3 of 3 items passed, 7011 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ncg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-7 (top-route-13)
+     - top-signoff-8 (top-route-14)
+   * - Own cells as placed
+     - 44,364
+     - 22,771
+   * - Setup at SS, func (shift)
+     - +45.7 ps (+4,445.7 ps)
+     - +69.9 ps (+4,469.9 ps)
+   * - Hold at FF
+     - +10.2 ps
+     - +0.8 ps, from ``ft_in_data[260]`` to its first flop
+   * - Port registers' skew from the mean, clock slew at TT
+     - 18.9 ps, 36.9 ps
+     - 17.4 ps, 34.1 ps
+   * - Static drop, worst rail (limit 1.6%)
+     - 0.81%
+     - 0.67%
+   * - Power at the workload, all of it (the slices)
+     - 172.7 mW (152.6 mW)
+     - 168.9 mW (152.6 mW)
+   * - Wire length
+     - 794,783 um
+     - 771,916 um
+
+Hold margin
+-----------
+
+The worst hold path of top-signoff-8 runs from ``ft_in_data[260]`` through its input buffer and one delay cell to ``feed_west.q[260]``, at +0.8 ps in both modes. Port delays count from a reference register that the constraints pick as the one nearest the mean clock arrival. A session of the layout tool on the same layout, with the flow's extraction, reads +8.2 ps on that path. Sign-off picked another reference register (``assembler.stage_tag[1][6]``, early arrival 232.4 ps at FF, against 234.7 ps for ``assembler.g_capture[6].beat_q[0]`` in the flow's session), and its extraction, with its own via resistances, puts the capture flop's clock 4.9 ps later (260.5 against 255.6 ps). The margin is small but met, and flat timing (check-flat) reads the same +0.8 ps. A later layout should leave more hold margin on the input ports at the ECO stage than on other ends.
+
+Own checks
+----------
+
+All six passed in make-signoff-1::
+
+    PASS vt whole (8 slices and the top): SLVT 1.9% of 126195 cells (at most 25%)
+    PASS feed-through: 528 of 528 output bits come from their input bit through exactly 3 flops on clk
+    PASS scan ncg shift: 21 of 21 chains shift 368 random bits out after exactly their length
+    PASS flat func SS setup: worst slack 69.9 ps; across the slice boundary 123.7 ps
+    PASS flat func FF hold: worst slack 0.8 ps at feed_west.q[260]$_DFF_P_/D; across the slice boundary 16.1 ps
+    PASS ir VDD: 1.19% at 1.25 times the workload's power (at most 3%)
+    PASS ir VSS: 1.30% at 1.25 times the workload's power (at most 3%)
+
+The four-state simulation passed as well, and the finish stage counted 1,056 of 1,056 feed-through wires on their tracks.
+
+RELEASE_RUNS
