@@ -81,4 +81,35 @@ All six passed in make-signoff-1::
 
 The four-state simulation passed as well, and the finish stage counted 1,056 of 1,056 feed-through wires on their tracks.
 
+Further DRC samples
+-------------------
+
+The drc check draws 274 of the top's 1,368 windows, the same ones in every run unless ``--seed`` draws others. Two runs of the drc check alone on top-route-14's GDS drew other samples, each with its own output folder, beside make-signoff-1. Both passed with no marker outside the rules that stock blocks break too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - Windows
+     - Markers outside the stock rules
+     - Markers in stock rules, not judged
+   * - top-signoff-8
+     - default
+     - 274
+     - 0
+     - 364,421
+   * - top-drc-2
+     - ``--seed 2``
+     - 274
+     - 0
+     - 368,715
+   * - top-drc-3
+     - ``--seed 3``
+     - 274
+     - 0
+     - 372,198
+
+The three draws may share windows, and the windows that none of them drew were not checked.
+
 RELEASE_RUNS

@@ -556,3 +556,33 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,783 die, 22,771 cells of the top's own
      - release.rst
+   * - top-drc-2
+     - ncg
+     - drc check alone on top-route-14 with --seed 2: PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 274 windows
+     - 132,783 die
+     - release.rst
+   * - top-drc-3
+     - ncg
+     - drc check alone on top-route-14 with --seed 3: PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 274 windows
+     - 132,783 die
+     - release.rst
+   * - slice-release-1
+     - ncg_slice
+     - sign-off of slice-route-8 with --release, at 3682865: PASS
+     - +92.0
+     - 0
+     - +9.4
+     - not run
+     - 0
+     - 11,431 die
+     - release.rst
