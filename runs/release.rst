@@ -112,4 +112,9 @@ The drc check draws 274 of the top's 1,368 windows, the same ones in every run u
 
 The three draws may share windows, and the windows that none of them drew were not checked.
 
-RELEASE_RUNS
+Release runs
+------------
+
+After make-signoff-1 the clone was brought to commit 3682865, which changes no input of the flow, only a comment in the top's sign-off configuration and the pending list, which it empties. ``signoff run --release`` then judged the layouts of make-signoff-1 at each level, each with its own output folder, one after the other. The release bars allow no open item. Slice-release-1 ended ``SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Top-release-1 had passed every check but drc when this was written, with drc on 172 of its 274 windows.
+
+``make handoff`` built the hand-off set from the same layouts and sign-off runs, and ended with exit 0. Its SDC check passed on all four files and failed, as it must, on the broken copy.
