@@ -115,6 +115,14 @@ The three draws may share windows, and the windows that none of them drew were n
 Release runs
 ------------
 
-After make-signoff-1 the clone was brought to commit 3682865, which changes no input of the flow, only a comment in the top's sign-off configuration and the pending list, which it empties. ``signoff run --release`` then judged the layouts of make-signoff-1 at each level, each with its own output folder, one after the other. The release bars allow no open item. Slice-release-1 ended ``SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Top-release-1 had passed every check but drc when this was written, with drc on 172 of its 274 windows.
+After make-signoff-1 the clone was brought to commit 3682865, which changes no input of the flow, only a comment in the top's sign-off configuration and the pending list, which it empties. ``signoff run --release`` then judged the layouts of make-signoff-1 at each level, each with its own output folder, one after the other. The release bars allow no open item. Slice-release-1 ended ``SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Top-release-1 ended::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       18 of 22 items passed, 0 s
+    SIGNOFF FAIL ncg (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares a run's figures with runs/signoff.csv. The clone had been brought to 3682865, whose runs/signoff.csv still held top-signoff-7's figures, since make-signoff-1's were committed later (25642ea). Four figures differed by more than the check allows: cell area 3,733.8 against 6,020.4 um2, power 168.9 against 172.65 mW, setup slack 0.0699 against 0.0457 ns and wire length 771,916 against 794,783 um. Every other check of the release bars passed on the same layouts. A release run at the tagged commit was not run.
 
 ``make handoff`` built the hand-off set from the same layouts and sign-off runs, and ended with exit 0. Its SDC check passed on all four files and failed, as it must, on the broken copy.

@@ -586,3 +586,13 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 11,431 die
      - release.rst
+   * - top-release-1
+     - ncg
+     - sign-off of top-route-14 with --release, at 3682865: FAIL (record, against top-signoff-7's figures)
+     - +69.9
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 132,783 die
+     - release.rst
