@@ -139,6 +139,74 @@ Test
 
 The design has full scan with clock gating. Chains hold at most 300 flops and never mix clock domains. Each slice has its own S chains, the top has chains of its own ``clk`` flops and one of its ``reg_clk`` flops, and N = 8 S plus the top's. S and the top's count are set from the first synthesis with 10% headroom: the slice's 3,216 flops give S = 12 chains of 268, and the top's 5,299 ``clk`` flops give 20 chains of 264 or 265, so N = 96 + 20 + 1 = 117. ``scan_in`` and ``scan_out`` bits 0 to 95 belong to the slices (12 for each), 96 to 115 to the top's ``clk`` chains and 116 to its ``reg_clk`` chain. Scan ports stand in the RTL with their outputs tied low, flops are swapped for scan flops after the floorplan, and chains are stitched by location after global placement. In the top, each chain is ordered again once the clock tree is built, so that it visits the flops of one clock leaf in a row and its shift paths share their clock path. Synchronizer flops stay out of the chains. ``scan_en`` drives every clock gate's test enable, and ``scan_mode`` holds every reset synchronizer released.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic change can be made in the metal layers alone once the base layers are fixed. They stand in clusters of eleven cells, from the types that synthesis already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - two-input NAND, or AND with an inverter
+   * - NOR2x1_ASAP7_75t_R
+     - 2
+     - two-input NOR, or OR with an inverter
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - inverter, the select of a mux
+   * - AOI21x1_ASAP7_75t_R
+     - 1
+     - AND-OR-invert
+   * - AO32x1_ASAP7_75t_R
+     - 1
+     - AND-OR, a 2:1 mux with one inverter on its select (A2 and A3 joined)
+   * - BUFx2_ASAP7_75t_R
+     - 1
+     - buffer or repeater
+   * - SDFHx1_ASAP7_75t_L
+     - 1
+     - register, the design's scan flop
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - tie for the cluster
+
+Every input of a logic spare is tied to its cluster's tie cell, so each output stands at a fixed level and is left open. The logic spares, the tie cell and its net are kept from optimization. The spare flop is clocked by ``clk`` from its insertion, so the clock tree takes it in as a sink and a later change needs no new clock wiring. Its ``SE`` is on ``scan_en``, only its ``D`` is tied low, and it joins the scan chain of the nearest ``clk`` flop, just ahead of it, so it counts against the 300-flop limit. It is not held against optimization, because the tree builder stops on a held sink. Every spare is fixed in place once it is legal.
+
+The clusters go in during placement, after placement repair and a first legalization, so that they sit among the cells that they serve. The logic is counted in bins of 4 um, and each new cluster goes on the bin of logic that brings the most bins not yet served within reach, until every bin is served. Reach is 40 um at the top, where a change can use M2 to M7 through the channels and bands. Inside the slice a change is wired on M2 to M5 under the straps, through logic at high density, so reach there is 20 um. The centres are found for 3 um less, which leaves room for legalization. The placement stage stops if any logic cell lies farther from the middle of a cluster than reach, and the floorplan check repeats that measure with the ties, the open outputs, the fixed places and the flops' clock and enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of placed cells
+     - Farthest logic cell
+   * - ``ncg_slice``
+     - 13
+     - 143
+     - 1.1%
+     - 18.1 um
+   * - ``ncg``
+     - 40
+     - 440
+     - 1.9%
+     - 39.1 um
+
+At the top the clusters follow the logic into the south band (dispatcher, register port, reset), the north band (row assembler), the west band (page steering and first feed-through stage), the central channel (second stage), the east band (third stage) and the row and column channels. In the slice they follow the logic column from the load port, the range mapper and the level decoder in the lower half to the copier and the output FIFO between the value banks. Cluster ``k`` holds cells named ``spare_k_KIND_i`` and its tie ``spare_k_tie``. The figures above are those of the placement in the working build, and the runs' records give those of each release.
+
+A change in metal alone is made on the routed database of a release, and leaves every cell where it is:
+
+#. The change is written as a patch on existing nets (register D inputs, decodes, counts), using only spare types, and its logic is recorded with the change.
+#. A script connects the nearest spares of the right types: it takes their inputs off the tie, connects inputs and outputs to the nets of the patch, and moves the loads of any changed net to the new driver.
+#. The wires of every net whose pins changed are removed, and those nets are routed again by incremental global and detailed routing. Fill, cells, the clock tree and the power grid stay as they are.
+#. The changed layout is signed off with the same limits, with a check that the base layers, ports, pins, outline and clock tree did not change, and equivalence is proven against the changed RTL.
+
 Floorplan
 ---------
 

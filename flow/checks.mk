@@ -93,6 +93,9 @@ own-checks-bad:
 		--slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_LIBERTY) --build $(BAD)/shift,^    chain 100 .* bits wrong)
 	@$(call must_fail,flat,$(call flat_timing,$(SLICE)/4_place.v,$(BAD)/missing.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,none,bad_),missing.v does not exist)
 	@$(call must_fail,flat_constraints,$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,bad_constraints_,$(BAD)/missing/$$mode/$$corner.sdc),missing/func/SS.sdc does not exist)
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py move-cluster $(SLICE)/4_place.def $(BAD)/slice_moved_spares.def --cluster 5
+	@$(call must_fail,spares,env MACROS="$(MACROS)" DEF=$(BAD)/slice_moved_spares.def SYNTH_NETLIST=$(SLICE)/synth/synth.v \
+		openroad -no_init -exit flow/ncg_slice/check_floorplan.tcl,^FAIL spares)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py ir $(BAD)/ir --top 1.2 --at-slices 1.6 --slice 0.9
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
 

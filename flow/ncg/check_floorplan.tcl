@@ -256,6 +256,12 @@ foreach inst [$design getInsts] {
 }
 verdict cells_off_slices $problems
 
+# spare cells
+source flow/lib/spares.tcl
+lassign [spare_problems 40.0 clk scan_en] problems summary
+puts "    $summary"
+verdict spares $problems
+
 if {$failures > 0} {
     puts "FAIL: $failures checks failed"
     exit 1

@@ -1,5 +1,6 @@
 source flow/ncg/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 open_top_stage 3_pdn
 read_constraints $constraints
 source tools/repair.tcl
@@ -199,8 +200,21 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# spare cells
+# They go in once the rest is legal, since legalization moves some cells off the slices or memories by tens of um.
 detailed_placement
+# Every cell of the top, the feed-through stages included, should lie within 40 um of a cluster. The centres
+# are found for 37 um, which leaves room for legalization.
+set spare_reach 40.0
+add_spares [spare_centres [expr {$spare_reach - 3.0}] 5.0] clk scan_en
+
+detailed_placement
+hold_spares
 check_placement
+lassign [spare_spacing] worst where clusters spares
+puts [format "spares: %d cells in %d clusters, every logic cell within %.1f um of one (farthest at %s)" $spares $clusters $worst $where]
+if {$worst > $spare_reach} { error "spares: a logic cell lies $worst um from the nearest cluster" }
 
 estimate_parasitics -placement
 report_stage 4_place

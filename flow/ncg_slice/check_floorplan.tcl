@@ -193,6 +193,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 verdict chains [expr {$longest <= 300 && [llength $broken] == 0 && $chained == $scan_flops}] \
     "$chains chains hold $chained of $scan_flops scan flops, the longest $longest (at most 300), broken: [expr {[llength $broken] ? $broken : "none"}]"
 
+# spare cells
+source flow/lib/spares.tcl
+lassign [spare_problems 20.0 clk scan_en] problems summary
+verdict spares [expr {[llength $problems] == 0}] "$summary[expr {[llength $problems] ? ", [llength $problems] problems: [join [lrange $problems 0 4] {; }]" : ""}]"
+
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1

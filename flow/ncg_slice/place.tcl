@@ -1,5 +1,6 @@
 source flow/ncg_slice/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 open_stage 3_pdn
 read_constraints $constraints
 set_routing_layers -signal M2-M5 -clock M2-M5
@@ -25,8 +26,21 @@ scan_stitch [dict create clk $ports] $synchronizers 300
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+
+# spare cells
+# They go in once the rest is legal, since legalization moves some cells off the slices or memories by tens of um.
 detailed_placement
+# Inside the slice a change is wired on M2 to M5 under the straps, through logic at high density, so each
+# cluster serves the cells within 20 um. The centres are found for 17 um, which leaves room for legalization.
+set spare_reach 20.0
+add_spares [spare_centres [expr {$spare_reach - 3.0}] 5.0] clk scan_en
+
+detailed_placement
+hold_spares
 check_placement
+lassign [spare_spacing] worst where clusters spares
+puts [format "spares: %d cells in %d clusters, every logic cell within %.1f um of one (farthest at %s)" $spares $clusters $worst $where]
+if {$worst > $spare_reach} { error "spares: a logic cell lies $worst um from the nearest cluster" }
 
 check_supplies
 check_constraints 4_place

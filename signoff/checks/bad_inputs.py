@@ -108,6 +108,19 @@ def ir_case(arguments):
             (folder / level / "ir" / f"{net}.voltage.csv").write_text("\n".join(rows) + "\n")
 
 
+def move_cluster(arguments):
+    """one cluster of spare cells placed on top of another, so that the logic around it has none near"""
+    text = Path(arguments.source).read_text()
+    place = re.compile(r"(- spare_(\d+)_\S+ \S+\s+\+ (?:FIXED|PLACED|FIRM) \( )(-?\d+) (-?\d+)( \))")
+    spots = {int(match.group(2)): (match.group(3), match.group(4)) for match in place.finditer(text)}
+    if arguments.cluster not in spots or arguments.onto not in spots:
+        raise LookupError(f"the layout has no spare cluster {arguments.cluster} or {arguments.onto}")
+    x, y = spots[arguments.onto]
+    moved, count = place.subn(lambda match: match.group(1) + f"{x} {y}" + match.group(5)
+                              if int(match.group(2)) == arguments.cluster else match.group(0), text)
+    Path(arguments.target).write_text(moved)
+
+
 parser = argparse.ArgumentParser(description="bad inputs for the project's own checks")
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("slvt", help="every RVT cell of a netlist becomes its SLVT twin")
@@ -145,6 +158,12 @@ command.add_argument("--top", type=float, required=True, help="the top's worst d
 command.add_argument("--at-slices", type=float, required=True, help="the top's worst drop at a slice, percent")
 command.add_argument("--slice", type=float, required=True, help="the slice's worst drop, percent")
 command.set_defaults(run=ir_case)
+command = commands.add_parser("move-cluster", help="one spare cluster moved onto another")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--cluster", type=int, required=True)
+command.add_argument("--onto", type=int, default=0)
+command.set_defaults(run=move_cluster)
 arguments = parser.parse_args()
 try:
     arguments.run(arguments)
