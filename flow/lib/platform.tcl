@@ -33,3 +33,25 @@ proc read_corners {corners macros} {
         read_timing $corner $macros -corner $corner
     }
 }
+
+# Extraction with the kit's rules and the cut resistances of the platform's wire values, as sign-off extracts.
+# The technology LEF gives the cuts none, and the values otherwise come only with the constraints, so they are
+# set here whatever the session read before. The database keeps its own values.
+proc extract_wires {spef} {
+    global platform
+    set tech [ord::get_db_tech]
+    set kept {}
+    set file [open $platform/setRC.tcl]
+    foreach line [split [read $file] \n] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            set layer [$tech findLayer $cut]
+            lappend kept $layer [$layer getResistance]
+            $layer setResistance [expr {$kilohms * 1000.0}]
+        }
+    }
+    close $file
+    if {![llength $kept]} { error "extract_wires: $platform/setRC.tcl gives no cut resistance" }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach {layer ohms} $kept { $layer setResistance $ohms }
+}

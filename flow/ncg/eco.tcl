@@ -2,7 +2,19 @@ source flow/ncg/setup.tcl
 source flow/ncg/backend.tcl
 open_top_corners 5_route
 set ::clock_tree_built 1
+
+# extracted wires first
+# The wires are extracted as sign-off extracts them. They come before the constraints, so that the port budgets
+# count from the register nearest the mean clock arrival on the extracted tree, as sign-off picks it: picked on
+# a tree without wires, it put the port inputs' hold 8 ps off. They are read again so that the port loads reach
+# them.
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route_rc.spef
+}
 read_layout_constraints
+foreach corner $corners {
+    read_spef -corner $corner $build/5_route_rc.spef
+}
 set design [ord::get_db_block]
 
 # drivers of slow edges
@@ -48,25 +60,33 @@ foreach line $lines {
     }
 }
 
-# hold on extracted wires
-# The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
-# under 8 ps on the extracted wires get delay cells here. Sign-off extracts again, and the margin covers that.
-foreach corner $corners {
-    read_spef -corner $corner $build/5_route.spef
-}
+# setup on extracted wires
+# The same 80 ps as on the global routes, so that the hold cells below find the setup slack that they take.
 set before {}
 foreach inst [$design getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
+repair_timing -setup -setup_margin 80 -skip_buffer_removal {*}$hold_repair_options
+
+# hold on extracted wires
+# The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
+# under 10 ps on the extracted wires get delay cells here. Sign-off picks its reference register at each corner,
+# within 0.8 ps of the one picked here for both, and the ECO's own wires are not extracted again, so 10 ps
+# leaves sign-off at least 5 ps.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 8 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use $delay_cells
 set added {}
 foreach inst [$design getInsts] {
-    if {![dict exists $before [$inst getName]]} { lappend added [$inst getName] }
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $name
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName] && $name ni $resized} {
+        lappend resized $name
+    }
 }
-puts "eco: [llength $added] hold buffers"
+puts "eco: [llength $added] cells added by repair"
 
 # Only the resized and added cells move: the rest stay locked through legalization.
 set moved [concat $resized $repeaters $added]
@@ -95,4 +115,4 @@ foreach name $moved {
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_eco_drc.rpt -verbose 1
 save_stage 5_eco
-puts "eco: [llength $resized] drivers resized, [llength $repeaters] repeaters and [llength $added] hold buffers added"
+puts "eco: [llength $resized] cells resized, [llength $repeaters] repeaters and [llength $added] cells added"

@@ -25,8 +25,13 @@ report_feed_through $build/6_final.def $build/6_final_tracks.rpt
 check_antennas -report_file $build/6_final_antennas.rpt
 
 # extracted timing at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+# The constraints are read again on the extracted wires, so that the port budgets count from the register that
+# sign-off picks, and the wires once more for the port loads.
+extract_wires $build/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/6_final.spef
+}
+read_layout_constraints
 foreach corner $corners {
     read_spef -corner $corner $build/6_final.spef
 }

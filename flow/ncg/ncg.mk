@@ -85,8 +85,11 @@ top-route: top-cts
 	@flow/stage.sh route $(TOP) $(TOP)/5_route.odb $(TOP)/cts.stamp flow/ncg/route.tcl flow/ncg/feedthrough.tcl $(BACKEND_FILES) -- \
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/route.tcl)
 
+# the routed top extracted as sign-off extracts it, for the ECO stage
 top-eco: top-route
-	@flow/stage.sh eco $(TOP) $(TOP)/5_eco.odb $(TOP)/route.stamp flow/ncg/eco.tcl $(BACKEND_FILES) -- \
+	@flow/stage.sh route_rc $(TOP) $(TOP)/5_route_rc.spef $(TOP)/route.stamp flow/lib/extract.tcl flow/lib/platform.tcl $(USED_VIEWS)/ncg_slice.lef -- \
+		env MACROS= BLOCK_LEFS=$(USED_VIEWS)/ncg_slice.lef DEF=$(TOP)/5_route.def SPEF=$(TOP)/5_route_rc.spef openroad -no_init -exit flow/lib/extract.tcl
+	@flow/stage.sh eco $(TOP) $(TOP)/5_eco.odb $(TOP)/route_rc.stamp flow/ncg/eco.tcl $(BACKEND_FILES) -- \
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/eco.tcl)
 
 # The stream reads the LEFs by paths from the DEF's folder, or it drops their vias with a warning only. The

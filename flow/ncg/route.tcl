@@ -52,18 +52,24 @@ dict for {name ys} $west_rows {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they
+# are read, so they are read again on the routed tree rather than on the tree without wires.
+read_layout_constraints
+estimate_parasitics -global_routing
 report_stage 5_global_route_before
 
 # repair on the global routes
 # Limits of slew, load and fanout on the routed lengths, then setup at SS, then hold at both corners with a
-# margin for the detailed routes. Setup repair ends with a hold pass of its own, so both take the same hold
-# settings. The delay cells, which the platform keeps out of every other step, serve hold alone: at FF the
-# largest gives 2.6 times a BUFx2's delay in 1.4 times its area.
+# margin for the detailed routes. Setup is repaired to 80 ps, so that the hold cells that the port inputs need
+# find the setup slack that they take: with 5 ps, one request input came out at 7 ps. Setup repair ends with a
+# hold pass of its own, so both take the same hold settings. The delay cells, which the platform keeps out of
+# every other step, serve hold alone: at FF the largest gives 2.6 times a BUFx2's delay in 1.4 times its area.
 global_route -start_incremental
 repair_design
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -setup -setup_margin 5 -skip_buffer_removal {*}$hold_repair_options
+repair_timing -setup -setup_margin 80 -skip_buffer_removal {*}$hold_repair_options
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement
@@ -101,8 +107,7 @@ save_stage 5_route
 
 # slews on extracted wires, for the ECO stage
 # The database is saved first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+extract_wires $build/5_route.spef
 foreach corner $corners {
     read_spef -corner $corner $build/5_route.spef
 }

@@ -1,5 +1,5 @@
 source flow/ncg_slice/setup.tcl
-open_stage 5_route {SS FF}
+open_stage 5_eco {SS FF}
 set ::clock_tree_built 1
 read_constraints $constraints
 
@@ -16,8 +16,13 @@ save_stage 6_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
 
 # extracted timing at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+# The constraints are read again on the extracted wires, so that the port budgets count from the register that
+# sign-off picks, and the wires once more for the port loads.
+extract_wires $build/6_final.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/6_final.spef
+}
+read_constraints $constraints
 foreach corner {SS FF} {
     read_spef -corner $corner $build/6_final.spef
 }

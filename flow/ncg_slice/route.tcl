@@ -14,9 +14,10 @@ estimate_parasitics -global_routing
 report_stage 5_global_route_before
 
 # repair on the global routes
+# setup margin as at the tree, hold margin for flat timing at the top
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 90
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement
