@@ -105,8 +105,14 @@ HANDOFF_INPUTS     := $(foreach level,$(SLICE) $(TOP),$(foreach suffix,gds def o
                       $(SLICE_VIEWS_DIR)/ncg_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) \
                       $(USED_VIEWS)/ncg_slice.lef \
                       $(foreach level,ncg_slice ncg,build/signoff/$(level)/report.json \
+                          $(foreach mode,$(HANDOFF_MODES),build/signoff/$(level)/timing/$(mode)/SS/sta.tsv) \
                           $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef) \
                           $(foreach net,VDD VSS,build/signoff/$(level)/ir/$(net).voltage.csv))
+
+# The hand-off sessions read the kit's sequential libraries from run-time copies whose clock gates pass the
+# clock in shift mode too, as in sign-off's timing.
+HANDOFF_LIBERTY    := $(HANDOFF_WORK)/liberty
+HANDOFF_KIT_SEQ    := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(corner)_nldm_220123.lib)
 
 .PHONY: handoff top-views
 top-views:
@@ -133,19 +139,23 @@ handoff_sdc = \
 	for mode in $(HANDOFF_MODES); do \
 		flow/stage.sh sdc_$$mode $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc build/$(1)/6_final.v build/signoff/$(1)/parasitics/SS.spef \
 			$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) constraints/$(1)_$$mode.sdc constraints/ocv.sdc \
+			$(foreach library,$(HANDOFF_KIT_SEQ),$(HANDOFF_LIBERTY)/$(notdir $(library))) \
 			flow/ncg/handoff_sdc.tcl flow/ncg/handoff_endpoints.tcl flow/lib/platform.tcl -- \
 			env BLOCK=$(1) MODE=$$mode MACROS="$(2)" BLOCKS="$(3)" NETLIST=build/$(1)/6_final.v SPEF=build/signoff/$(1)/parasitics/SS.spef \
-			OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc LATENCY=$(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv COUNT=$(HANDOFF_WORK)/$(1)/$$mode.count \
+			LIBERTY=$(HANDOFF_LIBERTY) OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc LATENCY=$(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv \
 			$(HANDOFF_STA) flow/ncg/handoff_sdc.tcl || exit 1; \
 		cp $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc $(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv $(HANDOFF)/$(1)/ || exit 1; \
 		$(call handoff_sdc_check,$(1),$(2),$(3),$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc,$$mode,$$mode) || exit 1; \
 	done
 
+# The expected endpoints are those of sign-off's own run of the mode at the slow corner. The seventh argument,
+# if given, is a folder of sequential libraries in place of the copies.
 handoff_sdc_check = \
 	mkdir -p $(HANDOFF_WORK)/$(1)/check_$(6) && \
 	(cd $(HANDOFF_WORK)/$(1)/check_$(6) && env ROOT=$(CURDIR) BLOCK=$(1) MACROS="$(2)" BLOCKS="$(foreach word,$(3),$(if $(findstring /,$(word)),$(CURDIR)/$(word),$(word)))" \
 		SDC=$(4) NETLIST=$(CURDIR)/build/$(1)/6_final.v SPEF=$(CURDIR)/build/signoff/$(1)/parasitics/SS.spef \
-		EXPECTED=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(5).count $(HANDOFF_STA) $(CURDIR)/flow/ncg/handoff_sdc_check.tcl > check.log 2>&1; \
+		LIBERTY=$(if $(7),$(7),$(CURDIR)/$(HANDOFF_LIBERTY)) SIGNOFF_FACTS=$(CURDIR)/build/signoff/$(1)/timing/$(5)/SS/sta.tsv \
+		$(HANDOFF_STA) $(CURDIR)/flow/ncg/handoff_sdc_check.tcl > check.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) ' check.log || echo "FAIL sdc $(4): no verdict, see $(HANDOFF_WORK)/$(1)/check_$(6)/check.log"; \
 		[ $$status -eq 0 ] && grep -q '^PASS ' check.log)
 
@@ -172,6 +182,23 @@ handoff_bad_sdc = \
 		echo "FAIL sdc check: it passed a copy with a broken line"; exit 1; \
 	else echo "PASS sdc check: it failed on a copy with a broken line"; fi
 
+# the slice's shift constraints, timed with the kit's own sequential library, must fall short of sign-off's count
+handoff_short_count = \
+	if $(call handoff_sdc_check,ncg_slice,$(MACROS),,$(CURDIR)/$(HANDOFF)/ncg_slice/ncg_slice_shift.sdc,shift,kit_gates,$(FLOW_HOME)/platforms/asap7/lib/NLDM); then \
+		echo "FAIL sdc check: it passed a session that stops the clock at every clock gate"; exit 1; \
+	else echo "PASS sdc check: it failed on a session short of sign-off's endpoints"; fi
+
+# the slice's timing views against its arcs timed directly on sign-off's extraction, at most 5 ps optimistic
+handoff_model = \
+	for corner in SS FF; do \
+		env BLOCK=ncg_slice CORNER=$$corner MACROS="$(MACROS)" NETLIST=$(SLICE)/6_final.v SPEF=build/signoff/ncg_slice/parasitics/$$corner.spef \
+			SDC=$(SLICE_VIEWS_DIR)/ncg_slice_views.sdc MODEL=$(SLICE_VIEWS_DIR)/ncg_slice_$$corner.lib BOUND=5 OUT=$(HANDOFF_WORK)/model_$$corner \
+			$(HANDOFF_STA) flow/ncg/handoff_model_check.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/model_$$corner.log || echo "FAIL model check $$corner: no verdict"; \
+		[ $$status -eq 0 ] && grep -q '^PASS ' $(HANDOFF_WORK)/model_$$corner.log || exit 1; \
+		cp $(HANDOFF_WORK)/model_$$corner.log $(HANDOFF)/ncg_slice/ncg_slice_model_$$corner.txt || exit 1; \
+	done
+
 handoff: top-views
 	@for input in $(HANDOFF_INPUTS); do \
 		[ -f $$input ] || { echo "make handoff: $$input is missing; make signoff builds it, with both levels' sign-off runs"; exit 1; }; \
@@ -180,15 +207,20 @@ handoff: top-views
 		python3 -B flow/ncg/handoff_power.py build/signoff/$$level --layout build/$$level/6_final.def --check || exit 1; \
 		rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level $(HANDOFF_WORK)/$$level; \
 	done
+	@python3 -B flow/ncg/handoff_liberty.py $(HANDOFF_LIBERTY) $(HANDOFF_KIT_SEQ)
 	@$(call handoff_copy,ncg_slice,$(SLICE),$(USED_VIEWS)/ncg_slice.lef,$(SLICE_VIEWS_DIR))
 	@$(call handoff_copy,ncg,$(TOP),$(TOP_HANDOFF_VIEWS)/ncg.lef,$(TOP_HANDOFF_VIEWS))
+	@$(handoff_model)
 	@$(call handoff_sdc,ncg_slice,$(MACROS),)
 	@$(call handoff_sdc,ncg,,ncg_slice $(SLICE_VIEWS_DIR))
 	@$(handoff_bad_sdc)
+	@$(handoff_short_count)
 	@$(call handoff_chains,ncg_slice,$(SLICE),$(MACROS),,,)
 	@$(call handoff_chains,ncg,$(TOP),,ncg_slice $(USED_VIEWS),$(HANDOFF_WORK)/ncg_slice/ncg_slice_chains.txt,ncg_slice $(HANDOFF_WORK)/ncg_slice/ncg_slice_chains.txt)
 	@python3 -B flow/ncg/handoff_pins.py $(SLICE)/6_final.def $(HANDOFF)/ncg_slice/ncg_slice.lef > $(HANDOFF)/ncg_slice/ncg_slice_pins.rst
 	@python3 -B flow/ncg/handoff_pins.py $(TOP)/6_final.def $(HANDOFF)/ncg/ncg.lef > $(HANDOFF)/ncg/ncg_pins.rst
+	@python3 -B flow/ncg/handoff_coupling.py $(TOP)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(USED_VIEWS)/ncg_slice.lef --spef build/signoff/ncg/parasitics/SS.spef > $(HANDOFF)/ncg/ncg_coupling.txt
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run build/signoff/ncg --slice-run build/signoff/ncg_slice > $(HANDOFF_WORK)/ir_summed.txt
 	@$(call handoff_ir,ncg_slice)
 	@$(call handoff_ir,ncg)

@@ -1,10 +1,14 @@
 source flow/lib/platform.tcl
+source flow/ncg/handoff_endpoints.tcl
 set block $::env(BLOCK)
 set mode $::env(MODE)
 set corners {SS TT FF}
 set macros $::env(MACROS)
 
-read_corners $corners $macros
+define_corners {*}$corners
+foreach corner $corners {
+    read_gated_timing $corner $macros -corner $corner
+}
 foreach {name folder} [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}] {
     foreach corner $corners {
         read_liberty -corner $corner $folder/${name}_$corner.lib
@@ -59,8 +63,4 @@ foreach clock [all_clocks] {
 }
 close $report
 
-source flow/ncg/handoff_endpoints.tcl
-set count [open $::env(COUNT) w]
-puts $count [constrained_endpoints]
-close $count
 puts "handoff sdc: $block $mode, [constrained_endpoints] constrained endpoints, $::env(OUT)"

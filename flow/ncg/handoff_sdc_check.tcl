@@ -22,7 +22,8 @@ foreach line [split $text \n] {
 
 # the routed netlist at the slow corner, from a folder that holds nothing of the project
 source $root/flow/lib/platform.tcl
-read_timing SS $::env(MACROS)
+source $root/flow/ncg/handoff_endpoints.tcl
+read_gated_timing SS $::env(MACROS)
 foreach {name folder} [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}] {
     read_liberty $folder/${name}_SS.lib
 }
@@ -39,15 +40,13 @@ foreach message [split $messages \n] {
     if {[regexp {^(Warning|Error)} $message]} { fail "read_sdc: $message" }
 }
 
-source $root/flow/ncg/handoff_endpoints.tcl
+# every endpoint that sign-off's run of the mode times at the slow corner
+if {[catch { signoff_endpoints $::env(SIGNOFF_FACTS) } expected]} { fail $expected }
 set counts [constrained_endpoints]
-set file [open $::env(EXPECTED)]
-set expected [string trim [read $file]]
-close $file
-if {$counts ne $expected} { fail "constrained endpoints $counts, the committed constraints give $expected" }
+if {$counts ne $expected} { fail "constrained endpoints $counts, sign-off's run of the mode times $expected" }
 sta::redirect_string_begin
 set stopped [catch { report_checks -path_delay min_max -format end -group_path_count 5 } error]
 set report [sta::redirect_string_end]
 if {$stopped} { fail "report_checks stopped: $error" }
 if {![regexp -nocase {slack} $report]} { fail "report_checks found no path" }
-puts "PASS $label: read alone, constrained endpoints $counts as with the committed constraints"
+puts "PASS $label: read alone, constrained endpoints $counts as in sign-off's run of the mode"
