@@ -195,7 +195,7 @@ The clusters go in during placement, after placement repair and a first legaliza
    * - ``ncg``
      - 40
      - 440
-     - 1.9%
+     - 1.7%
      - 39.1 um
 
 At the top the clusters follow the logic into the south band (dispatcher, register port, reset), the north band (row assembler), the west band (page steering and first feed-through stage), the central channel (second stage), the east band (third stage) and the row and column channels. In the slice they follow the logic column from the load port, the range mapper and the level decoder in the lower half to the copier and the output FIFO between the value banks. Cluster ``k`` holds cells named ``spare_k_KIND_i`` and its tie ``spare_k_tie``. The figures above are those of the placement in the working build, and the runs' records give those of each release.

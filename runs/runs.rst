@@ -596,3 +596,73 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,783 die
      - release.rst
+   * - slice-route-9
+     - ncg_slice
+     - sign-off of the slice with spare cells, setup repaired to 10 and 5 ps (slice-signoff-8): PASS, 29 checks
+     - +75.9
+     - 0
+     - +9.7
+     - not read
+     - 0
+     - 11,431 die
+     - spares.rst
+   * - slice-route-10
+     - ncg_slice
+     - timing sign-off (slice-timing-1), setup repaired to 100 ps after the tree and 90 ps on the routes
+     - +128.7
+     - 0
+     - +9.5
+     - not read
+     - not run
+     - 11,431 die
+     - spares.rst
+   * - slice-route-11
+     - ncg_slice
+     - timing sign-off (slice-timing-2), ECO stage on the OpenRCX extraction, views from it
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - not run
+     - 11,431 die
+     - timing_correlation.rst
+   * - top-route-15
+     - ncg
+     - timing sign-off (top-timing-1), spare cells, on slice-route-9
+     - +91.0
+     - 0
+     - +6.9
+     - not read
+     - not run
+     - 132,782 die
+     - spares.rst
+   * - top-route-16
+     - ncg
+     - timing sign-off (top-timing-2), on slice-route-10, constraints read after the wires, ECO hold margin 10 ps on the router's extraction: electrical FAIL (``page_valid`` meets logic without a buffer)
+     - +73.5
+     - 0
+     - +4.6
+     - not read
+     - not run
+     - 132,782 die
+     - timing_correlation.rst
+   * - top-route-17
+     - ncg
+     - timing sign-off (top-timing-3, stopped after slack), on slice-route-11, ECO on the OpenRCX extraction
+     - +9.2
+     - 0
+     - +10.0
+     - not read
+     - not run
+     - 132,782 die
+     - timing_correlation.rst
+   * - top-route-18
+     - ncg
+     - timing and logic sign-off (top-timing-4, top-checks-1), setup repaired to 80 ps on the routes and in the ECO
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - not run
+     - 132,782 die
+     - timing_correlation.rst
