@@ -5,36 +5,36 @@ ncg,bench_output_beat_pct,100
 ncg,bench_output_lane_fill_pct,100
 ncg,bench_workload_window_end_ns,12590
 ncg,bench_workload_window_start_ns,8590
-ncg,cell_area_um2,3733.81
+ncg,cell_area_um2,3953.15
 ncg,core_area_um2,132782
 ncg,die_area_um2,132782
 ncg,die_aspect_ratio,1.07117
 ncg,excepted_endpoints,692
 ncg,exceptions,16
-ncg,hold_slack_ns,0.000752
+ncg,hold_slack_ns,0.010057
 ncg,max_delays_ns,32
 ncg,period_ns,1
-ncg,power_mw,168.895
-ncg,setup_slack_ns,0.069873
-ncg,synth_cells,12903
-ncg,timed_endpoints,28967
-ncg,wire_length_um,771916
+ncg,power_mw,170.117
+ncg,setup_slack_ns,0.07956
+ncg,synth_cells,12904
+ncg,timed_endpoints,29047
+ncg,wire_length_um,779036
 ncg_slice,bench_cycles,17961
 ncg_slice,bench_flat_value_beats_per_100_cycles,49
 ncg_slice,bench_output_beat_pct,100
 ncg_slice,bench_output_lane_fill_pct,100
 ncg_slice,bench_workload_window_end_ns,12590
 ncg_slice,bench_workload_window_start_ns,8590
-ncg_slice,cell_area_um2,2082.02
+ncg_slice,cell_area_um2,2111.49
 ncg_slice,core_area_um2,11430.7
 ncg_slice,die_area_um2,11430.7
 ncg_slice,excepted_endpoints,0
 ncg_slice,exceptions,4
-ncg_slice,hold_slack_ns,0.009409
+ncg_slice,hold_slack_ns,0.010114
 ncg_slice,period_ns,1
-ncg_slice,power_mw,19.0801
-ncg_slice,setup_slack_ns,0.091955
+ncg_slice,power_mw,19.15
+ncg_slice,setup_slack_ns,0.128724
 ncg_slice,slice_height_to_width,2
 ncg_slice,synth_cells,9223
-ncg_slice,timed_endpoints,14170
-ncg_slice,wire_length_um,109553
+ncg_slice,timed_endpoints,14196
+ncg_slice,wire_length_um,109033
