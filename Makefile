@@ -53,6 +53,7 @@ include flow/ncg_slice/backend.mk
 
 # top level
 include flow/ncg/ncg.mk
+include flow/ncg/rev2.mk
 
 # own checks
 include flow/checks.mk

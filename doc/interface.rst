@@ -507,7 +507,9 @@ Register port
 
 The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, waits for ``reg_ack``, takes ``reg_rdata`` after a read, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next transfer. Each handshake performs exactly one access, in the ``clk`` domain, at the first ``clk`` edge at which the synchronized request is high and not yet acknowledged and the core is out of reset. A read loads the read-data holding register, and a write leaves it unchanged. ``reg_rdata`` comes from that register, which changes only while ``reg_ack`` is low. ``reg_ack`` falls two to three ``reg_clk`` edges after either reset is asserted.
 
-REQUESTS and BEATS count the output beat of a request that sends no slice command. ERRORS counts header lanes, so one output beat can add up to four. The STATUS bits are sampled one ``clk`` cycle before the access, and bit 24 covers the request queue only.
+REQUESTS and BEATS count the output beat of a request that sends no slice command. ERRORS counts header lanes, so one output beat can add up to four. The STATUS bits are sampled one ``clk`` cycle before the access, and bits 24 and 25 cover the request queue only. Bit 25 is set while the queue holds four requests, so that ``req_ready`` is low for want of room. A core reset empties the queue.
+
+The table gives revision 2 of the register map. Revision 1 differs in two places only: ID reads 0x4E434701, and STATUS bit 25 reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -520,13 +522,13 @@ REQUESTS and BEATS count the output beat of a request that sends no slice comman
    * - 0x00
      - ID
      - RO
-     - 0x4E434701
-     - Block identifier
+     - 0x4E434702
+     - Block identifier, revision 2
    * - 0x01
      - STATUS
      - RO
      -
-     - [7:0] page valid, [15:8] busy, [23:16] ``stat_error``, one bit per slice; [24] request queue empty
+     - [7:0] page valid, [15:8] busy, [23:16] ``stat_error``, one bit per slice; [24] request queue empty; [25] request queue full
    * - 0x02
      - REQUESTS
      - RO

@@ -24,6 +24,8 @@ step() {
 }
 
 step function signoff run signoff/ncg.toml --only lock,design,bench,coverage,mutants --out build/ci/function-run
+step rev2_source make rev2-source
+step rev2_function signoff run signoff/ncg_rev2.toml --only design,bench --out build/ci/rev2-function-run
 step slice_place make slice-place
 step slice_floorplan make slice-check
 step slice_equivalence make slice-equiv

@@ -1,0 +1,85 @@
+Register map revision 2 in metal alone
+======================================
+
+Revision 2 of the register map changes two registers: ID reads 0x4E434702, and STATUS bit 25 reads 1 while the dispatcher's request queue holds its four requests, sampled one ``clk`` cycle before the access like bit 24. The change is made on release 1.1's routed top with its spare cells, without touching a cell or the base layers. The RTL and testbench of release 1.1 stay as they are, and the change comes as two patches in ``eco/`` that ``make`` applies to a copy (``flow/ncg/rev2_source.py``). The copy's synthesis is only the reference for equivalence.
+
+The patch
+---------
+
+Synthesis folded the ID constant into the read-data mux, so the patch is derived on the nets that release 1.1 already has, and uses spare types only. The script (``flow/ncg/eco_rev2.tcl``) finds these nets by query on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Found as
+     - In release 1.1's top
+   * - D of ``register_port.reg_rdata[0]``, ``[1]``, ``[25]``
+     - the D pins of the read-data holding register
+     - ``_07392_``, ``_07396_``, ``_07481_``
+   * - read strobe (an access that reads)
+     - the input of the inverter at A2 of bit 0's hold mux (an AO21), driven by an AND
+     - ``_07375_``
+   * - ID select (``reg_addr`` = 0x00)
+     - the net of the read-data cone that is 1 for address 0 alone, by evaluating the cone for all 256 addresses
+     - ``net3980``
+   * - not STATUS (``reg_addr`` other than 0x01)
+     - likewise, 1 for every address but 1
+     - ``net3978``
+   * - inverted queue count
+     - the QN pins of ``dispatcher.count[2:0]``
+     - ``_05209_``, ``_05208_``, ``_05207_``
+
+The queue count runs from 0 to 4, so the queue is full when ``count`` is 4. With ``q2n``, ``q1n``, ``q0n`` the count's inverted outputs, ``strobe``, ``id`` and ``other`` the nets above, and ``d0``, ``d1``, ``d25`` the old D nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New net
+     - Logic
+     - Spare cell
+   * - ``eco_count_low_set``
+     - NAND2(``q0n``, ``q1n``), that is count[1] or count[0]
+     - NAND2x1
+   * - ``eco_queue_full``
+     - NOR2(``q2n``, ``eco_count_low_set``), that is count = 4
+     - NOR2x1
+   * - sampled queue full (inverted)
+     - the spare flop's QN, with D on ``eco_queue_full``, clocked by ``clk`` as every spare flop is
+     - SDFHx1
+   * - ``eco_status_full``
+     - NOR2(``other``, QN), STATUS addressed and the queue full a cycle earlier
+     - NOR2x1
+   * - ``eco_read_data_0_n``
+     - INV(``d0``)
+     - INVx1
+   * - ``eco_read_data_0``, new D of bit 0
+     - AOI21(``strobe``, ``id``, ``eco_read_data_0_n``), that is ``d0`` and not (``strobe`` and ``id``)
+     - AOI21x1
+   * - ``eco_read_data_1``, new D of bit 1
+     - AO32(``strobe``, ``id``, ``id``; ``d1``, ``d1``), that is ``d1`` or (``strobe`` and ``id``)
+     - AO32x1
+   * - ``eco_read_data_25``, new D of bit 25
+     - AO32(``strobe``, ``eco_status_full``, ``eco_status_full``; ``d25``, ``d25``)
+     - AO32x1
+
+Revision 1's read value has bit 0 set and bit 1 clear for ID, and bit 25 clear for STATUS, so these three gates give revision 2's values and leave every other address as it was. The spare flop stays in its scan chain, where its QN already drove the next flop's SI.
+
+The working build's ECO (rev2-eco-1, on top-route-18, which make-signoff-2 rebuilt exactly) used 8 spare cells, all but one from cluster 3, the nearest to the register port and the queue count, and one AO32 from cluster 23. It took 19 nets off their wires and routed them again in 21 s, with no router violation left.
+
+Checks so far
+-------------
+
+A draft of the ECO's sign-off configuration, with a ``[frozen]`` table that starts from release 1.1's routed top and keeps its base layers, ports, pins, pin order, outline and clock tree, passed these parts (runs rev2-checks-1 and rev2-function-1):
+
+* frozen (6 of 6): no cell added, removed or moved, the clock tree unchanged;
+* equiv: the ECO's netlist against the synthesis of the patched RTL, and rtl: against the patched RTL;
+* structure;
+* design, bench (16 runs of the patched testbench), coverage and mutants on the patched design.
+
+The scan shift check passed on the changed top's netlist (21 of 21 of the top's chains shift, the spare flop's chain included). The patched testbench fails on revision 1's RTL: on the ID in ``registers`` and ``stress`` seeds 2 and 3, and on bit 25 with four requests held in ``stress`` seed 1, ``order`` and both ``core_reset`` runs.
+
+Not run yet
+-----------
+
+The whole sign-off of the changed top, the own checks on its netlist, its goals (cells added and removed, spare cells used, nets routed again), the patched bench in CI, and ``make signoff`` with the ECO. The timing of the changed paths was read only in the ECO session's own report.
