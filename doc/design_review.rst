@@ -182,12 +182,12 @@ The plans of release 1.1 (spare cells, hold judged as sign-off judges it, an ECO
      - A spare flop with its clock tied is an unclocked register, so the place stage's constraint check and sign-off's constrained check fail. A scan flop with its test inputs tied is on no chain, so the floorplan and scan checks fail. A plain flop passes 1.1 but needs a new clock sink in 1.2, which a frozen clock tree rejects.
      - high
      - Spare flops are the design's scan flop, clocked by ``clk`` from insertion, with only D tied, in the chains and counted against 300, and fixed in place rather than held against optimization.
-     - The floorplan checks and the whole sign-off of both levels with the spares in (slice-signoff-8, make-signoff-2). Release 1.2's frozen check of the clock tree is still to come.
+     - The floorplan checks and the whole sign-off of both levels with the spares in (slice-signoff-8, and slice-signoff-9 and top-signoff-9 of make-signoff-2). Release 1.2's frozen check keeps the clock tree (rev2-checks-1).
    * - RR-2
      - ``make signoff`` recorded the top alone, so the slice's rows of the record came from an older run, and a slice changed by spares and an ECO stage would fail its release run's record check.
      - high
      - ``make signoff`` records both levels, and both levels' rows are renewed before the release runs.
-     - ``make signoff`` (make-signoff-2) and the release runs of release 1.1.
+     - ``make signoff`` (make-signoff-2, which recorded both levels) and the release runs of release 1.1.
    * - RR-3
      - Synthesis folds the ID constant into the read-data mux, and a new synthesis gives the changed bits other gates and names, so its cones cannot be copied onto spares, and the change would fall back to new cells for a false reason.
      - high
@@ -230,7 +230,7 @@ Hand-off reading of release 1.0
      - The top's worst hold at FF read +8.2 ps in the flow and +0.8 ps at sign-off. The flow picked the reference register of the port budgets on a tree without wires, 8.1 ps off sign-off's, and its own extraction read register ends up to 5.8 ps above sign-off's, so an ECO stage could not close hold.
      - high
      - The ECO stages read an OpenRCX extraction made as sign-off makes it, and the constraints after it. Hold margin 10 ps.
-     - runs/timing_correlation.rst (flow and sign-off side by side before and after), and sign-off's hold of +10.1 ps at both levels in the working build.
+     - runs/timing_correlation.rst (flow and sign-off side by side before and after), and sign-off's hold of +10.1 ps at both levels in make-signoff-2.
    * - H-3
      - The slice had no ECO stage, so a change to the slice had no place in its flow.
      - medium

@@ -1,7 +1,7 @@
 Tegu-NCG integration notes
 ==========================
 
-The engine is delivered as one hardened top ``ncg`` of 377.136 x 352.080 um that contains eight copies of the hardened slice ``ncg_slice``. The accelerator places four engines, one per memory channel. This note gives what the chip needs to place, connect, clock, power and test one engine. Its figures come from the signed-off layouts of slice-route-8 (sign-off run slice-signoff-7) and top-route-14 (sign-off run top-signoff-8), both made by the clean-checkout run make-signoff-1 at commit 326b71e, as listed in the run table. Each table names its source, so that a later run replaces it table by table.
+The engine is delivered as one hardened top ``ncg`` of 377.136 x 352.080 um that contains eight copies of the hardened slice ``ncg_slice``. The accelerator places four engines, one per memory channel. This note gives what the chip needs to place, connect, clock, power and test one engine. Its figures come from the signed-off layouts of release 1.1, slice-route-12 (sign-off run slice-signoff-9) and top-route-19 (sign-off run top-signoff-9), both made by the clean-checkout run make-signoff-2 at commit 72aa996, as listed in the run table. Both levels carry spare cells (the specification's "Spare cells"). Each table names its source, so that a later run replaces it table by table.
 
 Views
 -----
@@ -21,8 +21,11 @@ Views
      - Abstract. The slice's is the copy that the top was routed against, with real shapes in a 1 um band in front of each pin row and the M5 supply straps as pins only where the top's stacks land.
      - the layout tool (``flow/lib/abstract.tcl``, ``flow/ncg/slice_abstract.tcl``)
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Timing models, one per corner, from the routed netlist and the router's extraction (``LEVEL_layout.spef``), in the functional mode
-     - the layout tool (``flow/lib/abstract.tcl``)
+     - Timing models, one per corner, each written in a session of its own, from the routed netlist and an extraction made as sign-off makes it (OpenRCX, the kit's rules, the platform's via resistances), in the functional mode
+     - the layout tool (``flow/lib/abstract.tcl``), with the extraction of ``flow/lib/extract.tcl``
+   * - ``ncg_slice_model_SS.txt``, ``ncg_slice_model_FF.txt``
+     - The slice's model checked against its arcs timed directly on sign-off's extraction: setup and hold of each input and clock to output of each output, the largest differences by class and the worst arcs
+     - ``flow/ncg/handoff_model_check.tcl``
    * - ``LEVEL.v``
      - Routed netlist, without taps and fillers. The top instantiates ``ncg_slice``, whose netlist is the slice's own.
      - the flow's final stage
@@ -30,7 +33,7 @@ Views
      - Sign-off parasitics. Sign-off extracts once with OpenRCX and the kit's ``rcx_patterns.rules``, with its own via resistances, and the kit has one rule set, so the three files are identical.
      - sign-off's extraction
    * - ``LEVEL_layout.spef``
-     - The router's own extraction, with the same rules file. Sign-off sets the via resistances itself, so the two differ there. The timing models rest on this one.
+     - The router's own extraction, with the same rules file and via resistances. It reads up to 5 ps of hold and 30 ps of setup away from sign-off's on some ends (runs/timing_correlation.rst), and nothing in the hand-off set rests on it.
      - the flow's final stage
    * - ``LEVEL.def``
      - Routed design database in DEF, readable by OpenROAD
@@ -50,6 +53,9 @@ Views
    * - ``LEVEL_pins.rst``
      - Signal pins by edge and layer, with the DEF checked against the LEF
      - ``flow/ncg/handoff_pins.py``
+   * - ``ncg_coupling.txt``
+     - Coupling of the top's routed wires: spacing of the feed-through tracks, other wires between them, the longest parallel runs over the slices and the nets and pairs with the most coupling capacitance in sign-off's extraction
+     - ``flow/ncg/handoff_coupling.py``
    * - ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``, ``LEVEL_ir.txt``
      - Static drop maps of each rail at the peak workload, and the workload and power that they rest on
      - sign-off's IR analysis, ``flow/ncg/handoff_power.py``
@@ -59,11 +65,12 @@ Some views rest on models that are not signed off at every corner:
 * The SRAMs (``fakeram7_256x32``, ``fakeram_256x64``, ``fakeram_256x128``) have a typical Liberty view only, which every corner reads with 10% cell derates. Every SS and FF timing figure that passes an SRAM is therefore an estimate, in the slice's Liberty, in the top's Liberty (which contains the slice's) and in both levels' SDC checks. The SRAMs' power is their Liberty figure, so the power and IR figures are estimates as well.
 * The top was placed, routed, extracted and timed with each slice as its abstract and its Liberty view. The top's SPEF ends at the slice pins, its Liberty views take the slices' timing from ``ncg_slice_*.lib``, and the top's DRC ran on the merged GDS. The top's LVS traced each slice's wires to its pins and did not check inside it, which the slice's own sign-off run of the same GDS did.
 * The SRAMs are black boxes in both GDS files. Their LEF pins stand in for them in DRC and LVS.
+* The slice's views come from an extraction made as sign-off makes it, and ``make handoff`` times the slice's arcs directly on sign-off's own extraction: for release 1.1 no arc of the views was more than 0.13 ps optimistic at SS and 0.11 ps at FF (``ncg_slice_model_SS.txt``, ``ncg_slice_model_FF.txt``).
 
 Placement and pins
 ------------------
 
-The engine is a hard block in R0. Signal pins are on M4, M5 and M6, and M8 and M9 carry power only. M7 is used inside the top but holds no pins. The counts below are made by ``flow/ncg/handoff_pins.py`` from ``build/ncg/6_final.def`` and the hand-off LEF of top-route-14, and the script fails if the two disagree on a pin's layer or edge.
+The engine is a hard block in R0. Signal pins are on M4, M5 and M6, and M8 and M9 carry power only. M7 is used inside the top but holds no pins. The counts below are made by ``flow/ncg/handoff_pins.py`` from ``build/ncg/6_final.def`` and the hand-off LEF of top-route-19, and the script fails if the two disagree on a pin's layer or edge.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +105,7 @@ The 2,280 signal pins are listed by name and position in the DEF and the LEF.
 Clocks
 ------
 
-``clk`` enters at 188.556 um on the south edge and ``reg_clk`` at 190.812 um beside it. The port budgets count from the mean clock arrival at the engine's registers, so the chip's tree must deliver ``clk`` to the engine's pin early by the insertion delay below, as it does for its own registers, for the budgets to hold. The mean and the reference register come from the session that wrote the func constraints (``ncg_func_latency.tsv``), and the range from the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path`` at 0 ps input transition, all registers of the engine, slices included), both of top-route-14.
+``clk`` enters at 188.556 um on the south edge and ``reg_clk`` at 190.812 um beside it. The port budgets count from the mean clock arrival at the engine's registers, so the chip's tree must deliver ``clk`` to the engine's pin early by the insertion delay below, as it does for its own registers, for the budgets to hold. The mean and the reference register come from the session that wrote the func constraints on sign-off's extraction (``ncg_func_latency.tsv``), and the range from the top's Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path`` at 0 ps input transition, all registers of the engine, slices included), which the layout tool writes on the router's own extraction, both of top-route-19. The two sources differ by a few ps, so the mean can lie just outside the views' range.
 
 .. list-table::
    :header-rows: 1
@@ -108,19 +115,19 @@ Clocks
      - ``clk`` over all registers (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 418.4
-     - 355.8 to 429.1
-     - 32.0
+     - 461.8
+     - 385.4 to 454.9
+     - 30.6
    * - TT
-     - 306.7
-     - 265.0 to 316.1
-     - 23.1
+     - 339.6
+     - 287.2 to 337.4
+     - 22.2
    * - FF
-     - 241.7
-     - 213.4 to 252.7
-     - 17.8
+     - 268.4
+     - 231.1 to 270.4
+     - 17.3
 
-Sign-off (top-signoff-8) measured the ``clk`` registers on port paths (2,423 of them) within 17.4 ps of the mean at SS, against a limit of 50 ps.
+Sign-off (top-signoff-9) measured the ``clk`` registers on port paths (2,420 of them) within 21.0 ps of the mean at SS, against a limit of 50 ps.
 
 Port budgets
 ------------
@@ -163,7 +170,7 @@ Every budget counts from the ``clk`` edge at the mean arrival above (``reg_clk``
      - 1,000 to the first synchronizer stage
      - none
 
-In ``shift`` both clocks run at 10 ns, and every port is budgeted at 5,000 ps on its clock. Paths between ``clk`` and ``reg_clk`` are bounded to one ``clk`` period after the register budget and carry no hold check. The engine's side of every budget met sign-off (top-signoff-8) at SS and FF. The worst setup slack was 69.9 ps at SS, on an input path from ``req_data[24]``. The worst hold slack was 0.75 ps at FF, on the input path from ``ft_in_data[260]`` into the west feed-through stage. Both input delays count from the reference register that sign-off resolved.
+In ``shift`` both clocks run at 10 ns, and every port is budgeted at 5,000 ps on its clock. Paths between ``clk`` and ``reg_clk`` are bounded to one ``clk`` period after the register budget and carry no hold check. The engine's side of every budget met sign-off (top-signoff-9) at SS and FF. The worst setup slack was 79.6 ps at SS, on an input path from ``req_data[20]``. The worst hold slack on a port path was 10.9 ps at FF, from ``scan_in[116]``, and 12.4 ps from a functional input (``req_valid``), against the engine's worst of 10.1 ps on a shift path inside the east feed-through stage. Input delays count from the reference register that sign-off resolved.
 
 Resets
 ------
@@ -188,9 +195,9 @@ Every ``clk`` register leaves reset at the fourth ``clk`` edge after the synchro
 Feed-through
 ------------
 
-The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three ``clk`` register stages: the first in the west band, the second in the central vertical channel and the third in the east band. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. check-feedthrough found exactly three stages on all 528 bits of top-route-14's netlist.
+The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three ``clk`` register stages: the first in the west band, the second in the central vertical channel and the third in the east band. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. check-feedthrough found exactly three stages on all 528 bits of top-route-19's netlist.
 
-Engines abut east to west. Pin ``ft_out_*[i]`` stands at the same height on the east edge as ``ft_in_*[i]`` on the west edge (all 528 pairs in the DEF of top-route-14), on M6, so abutting engines connect pin to pin without routing. The 350 ps budget on both sides assumes the neighbour's stage flops at the abutting edges, and the two engines' ``clk`` pins must be fed with the same insertion delay, because the chip's tree skew between them eats into that budget directly. Inside the engine each bit keeps one M6 track from the west pin to the east pin, through all three stages. The final stage of top-route-14 traced 1,056 held feed-through wires from the ``ft_in`` ports and found all 1,056 on their bit's M6 track.
+Engines abut east to west. Pin ``ft_out_*[i]`` stands at the same height on the east edge as ``ft_in_*[i]`` on the west edge (all 528 pairs in the DEF of top-route-19), on M6, so abutting engines connect pin to pin without routing. The 350 ps budget on both sides assumes the neighbour's stage flops at the abutting edges, and the two engines' ``clk`` pins must be fed with the same insertion delay, because the chip's tree skew between them eats into that budget directly. Inside the engine each bit keeps one M6 track from the west pin to the east pin, through all three stages. The final stage of top-route-19 traced 1,056 held feed-through wires from the ``ft_in`` ports and found all 1,056 on their bit's M6 track.
 
 Power
 -----
@@ -207,15 +214,15 @@ The static drop limit is 3% per rail at 1.25 times the peak workload's power, so
      - Slice at the workload (limit 0.8%)
      - Summed at 1.25 times (limit 3%)
    * - VDD
-     - 0.670%
-     - 0.668%
-     - 1.19%
+     - 0.756%
+     - 0.447%
+     - 0.95%
    * - VSS
-     - 0.667%
-     - 0.750%
-     - 1.30%
+     - 0.686%
+     - 0.378%
+     - 0.86%
 
-The top's and slice's figures are from top-signoff-8 and slice-signoff-7, and the sums from the check-ir step of make-signoff-1 on both runs (the top's drop at the worst slice's supply pins plus the slice's own). The maps ``ncg_ir_VDD.png``, ``ncg_ir_VSS.png`` and the slice's own show each rail from no drop (blue) to its worst drop (red).
+The top's and slice's figures are from top-signoff-9 and slice-signoff-9, and the sums from the check-ir step of make-signoff-2 on both runs (the top's drop at the worst slice's supply pins plus the slice's own). The maps ``ncg_ir_VDD.png``, ``ncg_ir_VSS.png`` and the slice's own show each rail from no drop (blue) to its worst drop (red).
 
 The peak workload is the testbench's sustained run (``test=workload``, seed 1): all eight slices copy 16-byte list beats as fast as the output takes them, the output runs at full rate and the feed-through carries random data every cycle. Its activity over 17,961 ns, at TT with ``clk`` at 1 ns, gives the engine's power:
 
@@ -224,12 +231,12 @@ The peak workload is the testbench's sustained run (``test=workload``, seed 1): 
 
    * - Part
      - Power (mW)
-   * - Eight slices, 19.08 mW each (SRAMs 16.99 mW of it, at their Liberty figure)
-     - 152.64
-   * - Top's own logic (clock 2.44, registers 7.07, logic 6.75)
-     - 16.25
+   * - Eight slices, 19.15 mW each (SRAMs 16.99 mW of it, at their Liberty figure)
+     - 153.20
+   * - Top's own logic (clock 2.59, registers 7.23, logic 7.11)
+     - 16.92
    * - Engine
-     - 168.90
+     - 170.12
 
 Test
 ----
@@ -252,7 +259,7 @@ Test
 
 ``scan_en`` opens every clock gate and selects the scan input of every scan flop. ``scan_mode`` holds the reset synchronizers released, and their flops are on no chain.
 
-The chains below are traced by ``flow/ncg/handoff_scan.tcl`` in the routed databases of slice-route-8 and top-route-14, from each ``scan_in`` pin through SI and QN and any buffers and inverters to its ``scan_out``. ``ncg_chains.txt`` lists the order of the flops of each chain, and each top chain that runs through a slice names the slice and the slice's chain, whose order is in ``ncg_slice_chains.txt``.
+The chains below are traced by ``flow/ncg/handoff_scan.tcl`` in the routed databases of slice-route-12 and top-route-19, from each ``scan_in`` pin through SI and QN and any buffers and inverters to its ``scan_out``. ``ncg_chains.txt`` lists the order of the flops of each chain, and each top chain that runs through a slice names the slice and the slice's chain, whose order is in ``ncg_slice_chains.txt``. Each spare flop sits in the chain of the nearest ``clk`` flop, so the chains differ in length by a few flops.
 
 .. list-table::
    :header-rows: 1
@@ -260,32 +267,24 @@ The chains below are traced by ``flow/ncg/handoff_scan.tcl`` in the routed datab
    * - Chains
      - Clock
      - Flops each
-     - ``scan_out`` against ``scan_in``
    * - 0 to 95, chain 12 n + k through slice n's chain k
      - ``clk``
-     - 268
-     - true
-   * - 96
+     - 268 to 272
+   * - 96 to 115
      - ``clk``
-     - 264
-     - true
-   * - 97 to 115
-     - ``clk``
-     - 265
-     - inverted
+     - 265 to 276
    * - 116
      - ``reg_clk``
      - 1
-     - inverted
 
-The scan flops (SDFHx1 to SDFHx3) have an inverted output only, so every flop inverts the data that it passes on. The top's chains are ordered by clock leaf, and 98 of their links carry a pair of inverters (44 between two flops, 3 after ``scan_in``, 5 before ``scan_out`` and 46 between a slice's ``scan_out`` and the top's). Each pair restores the data, so no link inverts it, and a chain's output is inverted where it holds an odd number of flops. The slice's chains have no inverter. The chains hold 31,028 flops in all.
+The scan flops (SDFHx1 to SDFHx3) have an inverted output only, so every flop inverts the data that it passes on, and ``ncg_chains.txt`` gives for each chain whether its ``scan_out`` is inverted against its ``scan_in``. In the top, 100 links carry an even number of inverters, which restores the data, so no link inverts it. In the slice one link does so. The chains hold 31,172 flops in all.
 
 Hand-off constraints
 --------------------
 
-The committed constraints in ``constraints/`` count port delays from the built clock tree through a helper of the sign-off installation, which chooses the register whose clock arrival is nearest the mean at every corner. The hand-off files have these delays resolved: ``flow/ncg/handoff_sdc.tcl`` reads the committed constraints in OpenSTA on the routed netlist with sign-off's parasitics at SS, TT and FF together, and writes them out with ``write_sdc``. Each port delay then names its reference register with ``-reference_pin`` (for example ``assembler.g_capture[3].beat_q[44]$_DFF_P_/CLK`` for ``clk`` in the top's func mode), so any timer that reads the routed netlist finds the same reference at every corner. Times are in ps and capacitances in fF, as ``set_units`` states on the first line. The files hold no ``source`` command and no path, and they keep the clocks propagated. The reasons for the exceptions are in the committed constraints only.
+The committed constraints in ``constraints/`` count port delays from the built clock tree through a helper of the sign-off installation, which chooses the register whose clock arrival is nearest the mean at every corner. The hand-off files have these delays resolved: ``flow/ncg/handoff_sdc.tcl`` reads the committed constraints in OpenSTA on the routed netlist with sign-off's parasitics at SS, TT and FF together, and writes them out with ``write_sdc``. Each port delay then names its reference register with ``-reference_pin`` (for example ``dispatcher.entry_ready[0]$_DFFE_PP_/CLK`` for ``clk`` in the top's func mode), so any timer that reads the routed netlist finds the same reference at every corner. Times are in ps and capacitances in fF, as ``set_units`` states on the first line. The files hold no ``source`` command and no path, and they keep the clocks propagated. The reasons for the exceptions are in the committed constraints only.
 
-``make handoff`` checks each file from an empty folder: OpenSTA reads the routed netlist, the SS Liberty and the SS parasitics, then the file alone, and the check fails on any warning or error while reading, and unless it finds the same number of constrained endpoints (setup and hold) as the committed constraints gave, and ``report_checks`` reports paths. A copy of the slice's func file with one line cut in half is checked as well and must fail. For top-route-14 and slice-route-8:
+``make handoff`` checks each file from an empty folder: OpenSTA reads the routed netlist, the SS Liberty and sign-off's SS parasitics, then the file alone, and the check fails on any warning or error while reading, unless ``report_checks`` reports paths, and unless it finds the same constrained endpoints (setup and hold) as sign-off's own timing run of that mode at SS. The kit's sequential library gives the clock gate's CLK to GCLK arc an enable condition that OpenSTA does not pass with the test enable held high, so with that library the shift mode stops the clock at every clock gate and leaves the registers behind them untimed. The hand-off sessions therefore read run-time copies of that library without the condition (``flow/ncg/handoff_liberty.py``), and a timer that reads the kit's own file must do the same. Two bad cases must fail as well: a copy of the slice's func file with one line cut in half, and the slice's shift file read with the kit's own library. For the layouts of make-signoff-2:
 
 .. list-table::
    :header-rows: 1
@@ -294,26 +293,27 @@ The committed constraints in ``constraints/`` count port delays from the built c
      - Setup endpoints
      - Hold endpoints
    * - ``ncg_func.sdc``
-     - 14,484
-     - 14,447
+     - 14,524
+     - 14,487
    * - ``ncg_shift.sdc``
-     - 5,515
-     - 5,478
+     - 14,523
+     - 14,486
    * - ``ncg_slice_func.sdc``
-     - 7,085
-     - 7,085
+     - 7,098
+     - 7,098
    * - ``ncg_slice_shift.sdc``
-     - 1,278
-     - 1,278
+     - 7,098
+     - 7,098
+
+The slice's shift file read with the kit's own library times 1,256 of its 7,098 ends, and the check fails on it, as it does on the broken copy. Sign-off counts 29,047 timed endpoints on the top, which is its setup ends of the two modes (14,524 and 14,523), so the hand-off check and sign-off agree end for end. The 37 ends of the top's func file with setup but no hold are the 32 ``reg_rdata`` outputs and the first stages of five synchronizers, whose hold the constraints leave out with a written reason.
 
 What was not checked
 --------------------
 
-* DRC ran the deck on sampled windows only: 274 of the top's 1,368 in top-signoff-8 and 36 of the slice's 128 in slice-signoff-7. Samples drawn with other seeds are not part of these runs.
+* DRC ran the deck on sampled windows only: 274 of the top's 1,368 in top-signoff-9 and 36 of the slice's 128 in slice-signoff-9. Samples drawn with other seeds are not part of these runs.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins, and extracted no device. The top's LVS traced each slice to its pins only, and the inside of each slice rests on the slice's own sign-off run of the same GDS.
 * The SRAMs have no layout and a typical timing view only (see Views).
 * The ``.odb`` files are in the layout tool's own format, which OpenROAD cannot read. Nothing in the hand-off set reads them.
-* The timing models rest on the router's extraction and not on sign-off's, which differ in the via resistances. They were not compared.
 * The path from one engine's ``ft_out_*`` to an abutting engine's ``ft_in_*`` was not timed as one path. Each side was timed against its own 350 ps budget only.
 * The power is from activity without cell delays, so glitch power is left out. The IR analysis is static, with ideal supplies at the bumps.
-* Sign-off (top-signoff-8) counted 28,967 timed endpoints on the top, and the hand-off check 28,931 with the same constraints in OpenSTA. The difference was not traced.
+* Crosstalk was not timed. Sign-off counts coupling capacitance as grounded at its full value, with no switching windows, and the router's crosstalk cures were off at the top, since no limit asks for them. In the routed top of release 1.1 (``ncg_coupling.txt``, top-route-19), each feed-through bit keeps its own M6 track, six or seven tracks (0.384 or 0.448 um) from the next bit, and all 1,056 stage wires run on their bits' tracks. Other top wires use the tracks between the bits, 208 mm of them, 57 mm on a track directly beside a bit (the longest 174.5 um, the south branch of the clock trunk). Over the slices, 3,054 pairs of top nets run side by side on neighbouring tracks for 10 um or more, the longest 149.0 um on M7. In sign-off's extraction (top-signoff-9), coupling is 60% of the top's 128.4 pF of wire capacitance and up to 88% of a single net's own, 40.7 fF on a feed-through stage wire. A switching neighbour would take first from the 10.1 ps of hold at FF and the 79.6 ps of setup at SS that sign-off measured.

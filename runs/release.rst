@@ -1,3 +1,94 @@
+Release 1.1
+===========
+
+Make-signoff-2 ran ``make signoff`` in a fresh clone of commit 72aa996 with an empty build folder, at four layout threads, from 02:39. It built the slice (slice-route-12) and the top (top-route-19) from the sources to GDS, ECO stages included, ran each level's whole sign-off with ``--record`` (slice-signoff-9 and top-signoff-9), drew the IR maps and ran the own checks. It took 2 hours 41 minutes, while the working build and CI ran beside it, and ended with exit 0. Its layouts equal the working build's slice-route-11 and top-route-18 to the last reported figure, since no input of the flow changed between them.
+
+Both levels' figures went into runs/signoff.csv as that run wrote them, in commit e0106b8, which changes no input of the flow (the commits after 72aa996 change the hand-off scripts, records and documents only).
+
+Sign-off
+--------
+
+Slice-signoff-9::
+
+    PASS  slack        36 of 36 items passed, 170 s
+    PASS  lvs          7 of 7 items passed, 303 s
+    PASS  drc          3 of 3 items passed, 684 s
+            note: the deck ran on 36 of the die's 128 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 846 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top-signoff-9::
+
+    PASS  lvs          7 of 7 items passed, 1074 s
+    PASS  electrical   13 of 13 items passed, 1243 s
+    PASS  slack        36 of 36 items passed, 1246 s
+    PASS  ir           2 of 2 items passed, 1899 s
+    PASS  clocks       16 of 16 items passed, 2158 s
+    PASS  mutants      2 of 2 items passed, 3851 s
+    PASS  drc          3 of 3 items passed, 7413 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ncg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (make-signoff-1)
+     - Release 1.1 (make-signoff-2)
+   * - Slice setup at SS / hold at FF
+     - +92.0 / +9.4 ps
+     - +128.7 / +10.1 ps
+   * - Top setup at SS / hold at FF
+     - +69.9 / +0.8 ps
+     - +79.6 / +10.1 ps
+   * - Slice / top IR drop (VDD)
+     - 0.67% / 0.67%
+     - 0.45% / 0.76%
+   * - Power, whole block
+     - 168.9 mW
+     - 170.1 mW
+   * - Top port skew at SS, clock slew
+     - 17.4 ps, 34.1 ps
+     - 21.0 ps, 36.1 ps
+   * - Placed cells, slice / top (spares included)
+     - 12,928 / 22,771
+     - 13,187 / 25,674
+   * - SLVT share, whole block
+     - 1.9%
+     - 3.4%
+
+Own checks
+----------
+
+All six passed (``make own-checks`` in make-signoff-2)::
+
+    PASS vt whole (8 slices and the top): SLVT 3.4% of 131170 cells (at most 25%); L 37561, R 89167, SL 4442
+    PASS feed-through: 528 of 528 output bits come from their input bit through exactly 3 flops on clk, with no clock gate, reset or logic between them
+    PASS scan ncg chains: 117 chains; 21 of the level's own hold 5340 of 5340 scan flops; the longest chain holds 276 flops (at most 300)
+    PASS flat func FF hold: worst slack 10.1 ps at feed_east.q[513]$_DFF_P_/SI; across the slice boundary 18.5 ps
+    PASS flat shift FF hold: worst slack 10.1 ps at feed_east.q[513]$_DFF_P_/SI; across the slice boundary 19.1 ps
+    PASS ir VDD: 0.95% at 1.25 times the workload's power (at most 3%)
+    PASS ir VSS: 0.86% at 1.25 times the workload's power (at most 3%)
+    FOUR-STATE PASS: no control output unknown after reset
+    6 passed, 0 failed
+
+Release runs
+------------
+
+The clone of make-signoff-2 was brought to e0106b8, the commit that records its figures, and the slice's release run (slice-release-2) ran there with its own ``--out``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  drc          3 of 3 items passed, 588 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (top-release-2, at ``-j 4`` as in make signoff) has not run: its whole sign-off took 2 hours 4 minutes in make-signoff-2, and did not fit before this record was made. Until it passes, release 1.1 is not released by the release bars at the top.
+
 Release 1.0
 ===========
 

@@ -666,3 +666,43 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - timing_correlation.rst
+   * - slice-route-12
+     - ncg_slice
+     - make-signoff-2: sign-off of the clean-checkout build at 72aa996 with --record (slice-signoff-9): PASS, 28 checks; the same layout as slice-route-11
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - top-route-19
+     - ncg
+     - make-signoff-2: sign-off with --record (top-signoff-9): PASS, 29 checks; the same layout as top-route-18
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - slice-release-2
+     - ncg_slice
+     - sign-off of slice-route-12 with --release, at e0106b8: PASS, 29 checks, record included
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - rev2-eco-1
+     - ncg
+     - register map revision 2 wired on the spares of top-route-18 (``make rev2-final``); frozen, equivalence, rtl, structure and the function checks (rev2-checks-1, rev2-function-1): PASS
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 router violations
+     - 132,782 die
+     - rev2_eco.rst
