@@ -75,11 +75,13 @@ A draft of the ECO's sign-off configuration, with a ``[frozen]`` table that star
 * frozen (6 of 6): no cell added, removed or moved, the clock tree unchanged;
 * equiv: the ECO's netlist against the synthesis of the patched RTL, and rtl: against the patched RTL;
 * structure;
-* design, bench (16 runs of the patched testbench), coverage and mutants on the patched design.
+* design, bench (16 runs of the patched testbench), coverage and mutants on the patched design, and the patched bench in CI.
 
 The scan shift check passed on the changed top's netlist (21 of 21 of the top's chains shift, the spare flop's chain included). The patched testbench fails on revision 1's RTL: on the ID in ``registers`` and ``stress`` seeds 2 and 3, and on bit 25 with four requests held in ``stress`` seed 1, ``order`` and both ``core_reset`` runs.
+
+A second part (rev2-checks-2, ``--only`` at ``-j 4``, on the same layout) passed crossings, frozen, placement, gatesim (the patched testbench on the changed netlist), electrical, slack, grid, lvs, power, exceptions, clocks, constrained, ir, sdc and routing. Sign-off's worst slack is unchanged by the change: setup +79.6 ps at SS and hold +10.1 ps at FF in both modes. The changed paths have at least 223 ps of setup at SS (``register_port.reg_rdata[25]/D``) and 28.5 ps of hold at FF (the spare flop's D from ``dispatcher.count[2]``). Levels failed, because the working build's own sign-off run of the slice was older than the slice's GDS (``make signoff`` runs it first), and goals could not judge the bench's figure, which that part did not run.
 
 Not run yet
 -----------
 
-The whole sign-off of the changed top, the own checks on its netlist, its goals (cells added and removed, spare cells used, nets routed again), the patched bench in CI, and ``make signoff`` with the ECO. The timing of the changed paths was read only in the ECO session's own report.
+The whole sign-off of the changed top (drc, the levels check against the slice's own run, the record), the own checks on its netlist but the scan shift, a goal on the spare cells used, and ``make signoff`` with the ECO. The patched RTL changes ``ncg_pkg.sv``, which the slice's sources share, and whether the levels check takes that for a change of the slice's RTL was not seen yet.
