@@ -1,17 +1,21 @@
 # own checks of the targets that sign-off does not measure
-CHECKS          := build/checks
+CHECKS          ?= build/checks
 CHECK_SCRIPTS   := signoff/checks
 CHECK_LIBERTY   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_PYTHON    := python3 -B
 
+# the routed top and its sign-off run: release 1.1's unless a revision names its own
+CHECK_TOP       ?= $(TOP)
+CHECK_TOP_RUN   ?= build/signoff/ncg
+
 # each level's latest netlist: routed once it exists, placed until then
 CHECK_SLICE_NETLIST := $(firstword $(wildcard $(SLICE)/6_final.v) $(SLICE)/4_place.v)
-CHECK_TOP_NETLIST   := $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/4_place.v)
+CHECK_TOP_NETLIST   := $(firstword $(wildcard $(CHECK_TOP)/6_final.v) $(TOP)/4_place.v)
 
 .PHONY: check-vt check-feedthrough check-scan check-flat check-flat-estimate check-ir own-checks own-checks-bad
 
 check-vt:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py --slice $(SLICE)/6_final.v $(SLICE)/4_place.v --top $(TOP)/6_final.v $(TOP)/4_place.v
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py --slice $(SLICE)/6_final.v $(SLICE)/4_place.v --top $(CHECK_TOP)/6_final.v $(TOP)/4_place.v
 
 check-feedthrough:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/feed_through.py $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_LIBERTY)
@@ -37,7 +41,7 @@ flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 	done; done; exit $$status
 
 check-flat:
-	@$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,,build/signoff/ncg/timing/$$mode/$$corner/effective.sdc)
+	@$(call flat_timing,$(SLICE)/6_final.v,$(CHECK_TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,$(CHECK_TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,,$(CHECK_TOP_RUN)/timing/$$mode/$$corner/effective.sdc)
 
 # a trial on the placed levels, with parasitics estimated from placement and ideal clocks
 CHECK_ESTIMATES := $(CHECKS)/flat/estimate
@@ -55,14 +59,16 @@ check-flat-estimate: $(CHECK_ESTIMATES)/ncg_slice.spef $(CHECK_ESTIMATES)/ncg.sp
 	@$(call flat_timing,$(SLICE)/4_place.v,$(TOP)/4_place.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,placed netlists with parasitics estimated from placement (no sign-off extraction),estimate_)
 
 check-ir:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run build/signoff/ncg --slice-run build/signoff/ncg_slice
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(CHECK_TOP_RUN) --slice-run build/signoff/ncg_slice
 
 # Each check runs in a make of its own, so that one failure does not stop the others.
 checks_make = $(MAKE) --no-print-directory
 
+OWN_CHECKS ?= check-vt check-feedthrough check-scan check-flat check-ir four-state
+
 own-checks:
 	@passed=0; failed=0; \
-	for check in check-vt check-feedthrough check-scan check-flat check-ir four-state; do \
+	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		if $(checks_make) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAIL $$check"; fi; \
 	done; \
@@ -100,8 +106,10 @@ own-checks-bad:
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
 
 # drop maps of each level's last sign-off run, at the workload's own power
+IR_MAP_RUNS ?= ncg_slice ncg
+
 .PHONY: ir-maps
 ir-maps:
-	@for level in ncg_slice ncg; do for net in VDD VSS; do \
-		python3 -B signoff/checks/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv $$net 0.7 runs/ir_$${level}_$$net.png --pixel 0.5 || exit 1; \
+	@for run in $(IR_MAP_RUNS); do for net in VDD VSS; do \
+		python3 -B signoff/checks/ir_map.py build/signoff/$$run/ir/$$net.voltage.csv $$net 0.7 runs/ir_$${run}_$$net.png --pixel 0.5 || exit 1; \
 	done; done

@@ -121,6 +121,49 @@ def move_cluster(arguments):
     Path(arguments.target).write_text(moved)
 
 
+def use_spare(arguments):
+    """the first free spare inverter is put in front of the last pin of a net, on a new net"""
+    text = Path(arguments.source).read_text()
+    header = re.search(r"^NETS (\d+) ;", text, re.M)
+    if not header:
+        raise LookupError("the layout has no NETS section")
+    end = text.index("\nEND NETS", header.end())
+    nets = text[header.end():end]
+
+    def statement(net):
+        match = re.search(r"^\s*- " + re.escape(net) + r"\s[^;]*;", nets, re.M)
+        if not match:
+            raise LookupError(f"the layout has no net {net}")
+        return match
+
+    def pin(name, pin):
+        return re.compile(r"\(\s*" + re.escape(name) + r"\s+" + pin + r"\s*\)")
+
+    # free: its input on the cluster's tie net and its output on no net
+    for match in re.finditer(r"^\s*- (spare_(\d+)_inv_\d+) ", text[:header.start()], re.M):
+        spare, cluster = match.groups()
+        tie = statement(f"spare_{cluster}_tie_lo")
+        if pin(spare, "A").search(tie.group(0)) and not pin(spare, "Y").search(nets):
+            break
+    else:
+        raise LookupError("the layout has no free spare inverter")
+
+    # the net's last pin moves to the inverter's output, and the inverter's input takes its place
+    target = statement(re.sub(r"([\[\]])", r"\\\1", arguments.net))
+    pairs = list(re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", target.group(0).split("+")[0]))
+    if len(pairs) < 2:
+        raise LookupError(f"{arguments.net} has fewer than two pins")
+    load = pairs[-1]
+    edits = [(target.start() + load.start(), target.start() + load.end(), f"( {spare} A )"),
+             (tie.start(), tie.end(), re.sub(pin(spare, "A").pattern + r"[ \t]*", "", tie.group(0), count=1))]
+    for start, stop, replacement in sorted(edits, reverse=True):
+        nets = nets[:start] + replacement + nets[stop:]
+    added = f"\n    - {arguments.new_net} ( {spare} Y ) {load.group(0)} + USE SIGNAL ;"
+    count = int(header.group(1)) + 1
+    Path(arguments.target).write_text(text[:header.start()] + f"NETS {count} ;" + nets + added + text[end:])
+    print(f"{spare} now takes {arguments.net} and drives {load.group(1)} {load.group(2)} on {arguments.new_net}")
+
+
 parser = argparse.ArgumentParser(description="bad inputs for the project's own checks")
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("slvt", help="every RVT cell of a netlist becomes its SLVT twin")
@@ -164,6 +207,12 @@ command.add_argument("target")
 command.add_argument("--cluster", type=int, required=True)
 command.add_argument("--onto", type=int, default=0)
 command.set_defaults(run=move_cluster)
+command = commands.add_parser("use-spare", help="an ECO layout wires one more spare inverter")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--net", default="eco_read_data_1", help="the net whose last pin the inverter drives")
+command.add_argument("--new-net", default="eco_extra_spare")
+command.set_defaults(run=use_spare)
 arguments = parser.parse_args()
 try:
     arguments.run(arguments)
