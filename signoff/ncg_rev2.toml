@@ -81,6 +81,8 @@ reason = "only COLUMN_ENABLE [7:0] and bit 0 of CLEAR take write data; the regis
 [frozen]
 start = "build/ncg/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# the changed nets run on M2 to M7 and reach the pins by vias on M1; the layers above stay as they are
+layers = ["V7", "M8", "V8", "M9"]
 reason = "register map revision 2 is wired on release 1.1's spare cells in metal alone"
 
 [[goal]]
