@@ -126,13 +126,16 @@ level_run = $(if $(filter ncg,$(1)),$(HANDOFF_TOP_RUN),build/signoff/$(1))
 HANDOFF_LIBERTY    := $(HANDOFF_WORK)/liberty
 HANDOFF_KIT_SEQ    := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(corner)_nldm_220123.lib)
 
+# the top's views, one session a corner, on sign-off's extraction of that corner
+# The router's own extraction gave release 1.1's top views hold checks at FF up to 10.7 ps short of those on
+# sign-off's wires, and clock to output up to 28.6 ps early (runs/release.rst, release 1.2).
 .PHONY: handoff top-views
 top-views:
 	@for corner in $(HANDOFF_CORNERS); do \
-		flow/stage.sh top_view_$$corner $(HANDOFF_WORK)/ncg $(TOP_HANDOFF_VIEWS)/ncg_$$corner.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef \
+		flow/stage.sh top_view_$$corner $(HANDOFF_WORK)/ncg $(TOP_HANDOFF_VIEWS)/ncg_$$corner.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef \
 			$(USED_VIEWS)/ncg_slice.lef $(USED_VIEWS)/ncg_slice_$$corner.lib $(TOP_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
 			env BLOCK=ncg VIEWS=$(TOP_HANDOFF_VIEWS) CORNER=$$corner MACROS= BLOCKS="ncg_slice $(USED_VIEWS)" \
-			DB=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP)/6_final.spef SDC=constraints/ncg_func.sdc \
+			DB=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP_RUN)/parasitics/$$corner.spef SDC=constraints/ncg_func.sdc \
 			$(call layout,$(HANDOFF_WORK)/ncg,flow/lib/abstract.tcl) || exit 1; \
 	done
 
@@ -213,7 +216,7 @@ handoff_model = \
 
 handoff: top-views
 	@for input in $(HANDOFF_INPUTS); do \
-		[ -f $$input ] || { echo "make handoff: $$input is missing; make signoff builds it, with both levels' sign-off runs"; exit 1; }; \
+		[ -f $$input ] || { echo "make handoff: $$input is missing; make signoff builds it with the sign-off runs of the slice and of revision 2's top, and make top-signoff that of revision 1's top"; exit 1; }; \
 	done
 	@python3 -B flow/ncg/handoff_power.py build/signoff/ncg_slice --layout $(SLICE)/6_final.def --check
 	@python3 -B flow/ncg/handoff_power.py $(HANDOFF_TOP_RUN) --layout $(HANDOFF_TOP)/6_final.def --check
