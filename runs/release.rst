@@ -87,7 +87,22 @@ The clone of make-signoff-2 was brought to e0106b8, the commit that records its 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run (top-release-2, at ``-j 4`` as in make signoff) has not run: its whole sign-off took 2 hours 4 minutes in make-signoff-2, and did not fit before this record was made. Until it passes, release 1.1 is not released by the release bars at the top.
+The top's release run (top-release-2) ran in the same clone at e0106b8 in the next session, at ``-j 4`` as in make signoff, with its own ``--out``, and took 2 hours 18 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1315 s
+    PASS  lvs          7 of 7 items passed, 1382 s
+    PASS  ir           2 of 2 items passed, 2012 s
+    PASS  clocks       16 of 16 items passed, 2206 s
+    PASS  mutants      2 of 2 items passed, 3799 s
+    PASS  drc          3 of 3 items passed, 8241 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ncg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal top-signoff-9's (setup +79.56 ps, hold +10.06 ps, 170.12 mW, 29,047 timed ends). Release 1.1 is released by the release bars at both levels.
 
 Release 1.0
 ===========

@@ -65,23 +65,35 @@ The queue count runs from 0 to 4, so the queue is full when ``count`` is 4. With
 
 Revision 1's read value has bit 0 set and bit 1 clear for ID, and bit 25 clear for STATUS, so these three gates give revision 2's values and leave every other address as it was. The spare flop stays in its scan chain, where its QN already drove the next flop's SI.
 
-The working build's ECO (rev2-eco-1, on top-route-18, which make-signoff-2 rebuilt exactly) used 8 spare cells, all but one from cluster 3, the nearest to the register port and the queue count, and one AO32 from cluster 23. It took 19 nets off their wires and routed them again in 21 s, with no router violation left.
+The change
+----------
 
-Checks so far
--------------
+The working build's ECO (rev2-eco-1, on top-route-18, which make-signoff-2 rebuilt exactly) used 8 spare cells, all but one from cluster 3, the nearest to the register port and the queue count, and one AO32 from cluster 23. It took 19 nets off their wires and routed them again in 21 s, with no router violation left. Sign-off's frozen check counts 20 nets rerouted, one more than the script touched, because the router also moved a neighbour's wire.
 
-A draft of the ECO's sign-off configuration, with a ``[frozen]`` table that starts from release 1.1's routed top and keeps its base layers, ports, pins, pin order, outline and clock tree, passed these parts (runs rev2-checks-1 and rev2-function-1):
+.. image:: rev2_region.png
+   :width: 500
+   :alt: The changed region in the south band: the seven spare cells of cluster 3 at the right edge of the channel between two slices, the AO32 of cluster 23 below the right-hand slice, and the new wires down to the read-data register and up the channel to the queue count
 
-* frozen (6 of 6): no cell added, removed or moved, the clock tree unchanged;
-* equiv: the ECO's netlist against the synthesis of the patched RTL, and rtl: against the patched RTL;
-* structure;
-* design, bench (16 runs of the patched testbench), coverage and mutants on the patched design, and the patched bench in CI.
+The picture (``make rev2-image``, from the ECO's own list of cells and nets) shows the region of the change, 61 x 66 um at the die's south edge, with the 19 nets' wires and the 8 spare cells marked. The wires run on M2 to M7 and reach the pins by vias on M1. The frozen check keeps the base layers (every cell and fill in its place), ports, pins, pin order, outline and clock tree, and also V7, M8, V8 and M9, the layers of the power grid's top straps. A trial of that setting on the working build (rev2-layers-1) found those four layers unchanged and M1 changed at the pin vias of 18 nets (``layer/M1: 18 changes: _05207_ (VIA12 new at 192.915 29.583) ...``).
+
+The own check ``make rev2-spares`` counts the spare cells whose pins changed nets between release 1.1's routed top and the changed one, independent of the ECO's report, and fails above the plan's 8::
+
+    PASS spares used: 8 of 400 (at most 8); build/ncg/6_final.def to build/ncg_rev2/6_final.def
+    PASS spares kept: 440 of 440 (400 spare cells, 40 ties) are still there with their cell types
+    PASS spare loads: 8 of 8 used spares drive a load
+
+On a copy of the changed top with one more spare inverter wired (``make rev2-spares-bad``) it fails with ``FAIL spares used: 9 of 400 (at most 8)``.
+
+Working-build trials
+--------------------
+
+Before the clean run, the ECO's configuration passed these parts on the working build:
+
+* rev2-checks-1: frozen (no cell added, removed or moved, the clock tree unchanged), equiv (the ECO's netlist against the synthesis of the patched RTL), rtl (against the patched RTL) and structure;
+* rev2-function-1: design, bench (16 runs of the patched testbench), coverage and mutants on the patched design;
+* rev2-checks-2 (``-j 4``): crossings, frozen, placement, gatesim (the patched testbench on the changed netlist), electrical, slack, grid, lvs, power, exceptions, clocks, constrained, ir, sdc and routing. Sign-off's worst slack was unchanged by the change: setup +79.6 ps at SS and hold +10.1 ps at FF in both modes. The changed paths have at least 223 ps of setup at SS (``register_port.reg_rdata[25]/D``) and 28.5 ps of hold at FF (the spare flop's D from ``dispatcher.count[2]``);
+* rev2-checks-3 (``-j 4``, against make-signoff-2's slice run): lock, size, design, bench, frozen, macros, parasitics, corners and levels. The patched RTL changes ``ncg_pkg.sv``, which the slice's sources share; levels passed on the slice's own run all the same;
+* rev2-drc-1 (``-j 8``): {{DRC}}.
 
 The scan shift check passed on the changed top's netlist (21 of 21 of the top's chains shift, the spare flop's chain included). The patched testbench fails on revision 1's RTL: on the ID in ``registers`` and ``stress`` seeds 2 and 3, and on bit 25 with four requests held in ``stress`` seed 1, ``order`` and both ``core_reset`` runs.
 
-A second part (rev2-checks-2, ``--only`` at ``-j 4``, on the same layout) passed crossings, frozen, placement, gatesim (the patched testbench on the changed netlist), electrical, slack, grid, lvs, power, exceptions, clocks, constrained, ir, sdc and routing. Sign-off's worst slack is unchanged by the change: setup +79.6 ps at SS and hold +10.1 ps at FF in both modes. The changed paths have at least 223 ps of setup at SS (``register_port.reg_rdata[25]/D``) and 28.5 ps of hold at FF (the spare flop's D from ``dispatcher.count[2]``). Levels failed, because the working build's own sign-off run of the slice was older than the slice's GDS (``make signoff`` runs it first), and goals could not judge the bench's figure, which that part did not run.
-
-Not run yet
------------
-
-The whole sign-off of the changed top (drc, the levels check against the slice's own run, the record), the own checks on its netlist but the scan shift, a goal on the spare cells used, and ``make signoff`` with the ECO. The patched RTL changes ``ncg_pkg.sv``, which the slice's sources share, and whether the levels check takes that for a change of the slice's RTL was not seen yet.

@@ -696,6 +696,16 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 11,431 die
      - release.rst
+   * - top-release-2
+     - ncg
+     - sign-off of top-route-19 with --release, at e0106b8, ``-j 4``: PASS, 30 checks, record included
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
    * - rev2-eco-1
      - ncg
      - register map revision 2 wired on the spares of top-route-18 (``make rev2-final``); frozen, equivalence, rtl, structure and the function checks (rev2-checks-1, rev2-function-1): PASS
@@ -704,5 +714,35 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - not read
      - 0 router violations
+     - 132,782 die
+     - rev2_eco.rst
+   * - rev2-checks-3
+     - ncg
+     - revision 2 on the working build (``--only``, ``-j 4``, against make-signoff-2's slice run): lock, size, design, bench, frozen, macros, parasitics, corners, levels: PASS
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - rev2_eco.rst
+   * - rev2-layers-1
+     - ncg
+     - revision 2's frozen check with layers V7, M8, V8, M9 and M1 kept: M1 changed at 18 nets' pin vias, the other four unchanged
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - rev2_eco.rst
+   * - rev2-drc-1
+     - ncg
+     - revision 2's drc on the working build (``--only drc``, ``-j 8``): PASS in 274 of 1,368 windows
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
      - 132,782 die
      - rev2_eco.rst
