@@ -74,7 +74,7 @@ The working build's ECO (rev2-eco-1, on top-route-18, which make-signoff-2 rebui
    :width: 500
    :alt: The changed region in the south band: the seven spare cells of cluster 3 at the right edge of the channel between two slices, the AO32 of cluster 23 below the right-hand slice, and the new wires down to the read-data register and up the channel to the queue count
 
-The picture (``make rev2-image``, from the ECO's own list of cells and nets) shows the region of the change, 61 x 66 um at the die's south edge, with the 19 nets' wires and the 8 spare cells marked. The wires run on M2 to M7 and reach the pins by vias on M1. The frozen check keeps the base layers (every cell and fill in its place), ports, pins, pin order, outline and clock tree, and also V7, M8, V8 and M9, the layers of the power grid's top straps. A trial of that setting on the working build (rev2-layers-1) found those four layers unchanged and M1 changed at the pin vias of 18 nets (``layer/M1: 18 changes: _05207_ (VIA12 new at 192.915 29.583) ...``).
+The picture, written by ``make rev2-image`` in make-signoff-3 (``flow/ncg/rev2_picture.tcl``, from the ECO's own list of cells and nets) and copied here, shows the region of the change, 61 x 66 um at the die's south edge, with the 19 nets' wires and the 8 spare cells marked. The wires run on M2 to M7 and reach the pins by vias on M1. The frozen check keeps the base layers (every cell and fill in its place), ports, pins, pin order, outline and clock tree, and also V7, M8, V8 and M9, the layers of the power grid's top straps. A trial of that setting on the working build (rev2-layers-1) found those four layers unchanged and M1 changed at the pin vias of 18 nets (``layer/M1: 18 changes: _05207_ (VIA12 new at 192.915 29.583) ...``).
 
 The own check ``make rev2-spares`` counts the spare cells whose pins changed nets between release 1.1's routed top and the changed one, independent of the ECO's report, and fails above the plan's 8::
 
@@ -93,7 +93,7 @@ Before the clean run, the ECO's configuration passed these parts on the working 
 * rev2-function-1: design, bench (16 runs of the patched testbench), coverage and mutants on the patched design;
 * rev2-checks-2 (``-j 4``): crossings, frozen, placement, gatesim (the patched testbench on the changed netlist), electrical, slack, grid, lvs, power, exceptions, clocks, constrained, ir, sdc and routing. Sign-off's worst slack was unchanged by the change: setup +79.6 ps at SS and hold +10.1 ps at FF in both modes. The changed paths have at least 223 ps of setup at SS (``register_port.reg_rdata[25]/D``) and 28.5 ps of hold at FF (the spare flop's D from ``dispatcher.count[2]``);
 * rev2-checks-3 (``-j 4``, against make-signoff-2's slice run): lock, size, design, bench, frozen, macros, parasitics, corners and levels. The patched RTL changes ``ncg_pkg.sv``, which the slice's sources share; levels passed on the slice's own run all the same;
-* rev2-drc-1 (``-j 8``): {{DRC}}.
+* rev2-drc-1 (``-j 8``): drc, clean in the 274 windows of the default draw (of 1,368), as on release 1.1. Whether that draw holds the windows of the changed region was not looked at.
 
 The scan shift check passed on the changed top's netlist (21 of 21 of the top's chains shift, the spare flop's chain included). The patched testbench fails on revision 1's RTL: on the ID in ``registers`` and ``stress`` seeds 2 and 3, and on bit 25 with four requests held in ``stress`` seed 1, ``order`` and both ``core_reset`` runs.
 
