@@ -19,6 +19,26 @@ ncg,setup_slack_ns,0.07956
 ncg,synth_cells,12904
 ncg,timed_endpoints,29047
 ncg,wire_length_um,779036
+ncg_rev2,bench_cycles,17961
+ncg_rev2,bench_flat_value_beats_per_100_cycles,49
+ncg_rev2,bench_output_beat_pct,100
+ncg_rev2,bench_output_lane_fill_pct,100
+ncg_rev2,bench_workload_window_end_ns,12590
+ncg_rev2,bench_workload_window_start_ns,8590
+ncg_rev2,cell_area_um2,3953.15
+ncg_rev2,core_area_um2,132782
+ncg_rev2,die_area_um2,132782
+ncg_rev2,die_aspect_ratio,1.07117
+ncg_rev2,excepted_endpoints,692
+ncg_rev2,exceptions,16
+ncg_rev2,hold_slack_ns,0.010057
+ncg_rev2,max_delays_ns,32
+ncg_rev2,period_ns,1
+ncg_rev2,power_mw,170.118
+ncg_rev2,setup_slack_ns,0.079643
+ncg_rev2,synth_cells,12892
+ncg_rev2,timed_endpoints,29049
+ncg_rev2,wire_length_um,779513
 ncg_slice,bench_cycles,17961
 ncg_slice,bench_flat_value_beats_per_100_cycles,49
 ncg_slice,bench_output_beat_pct,100
