@@ -11,6 +11,24 @@ SLICE_STACKS    := $(SLICE)/power_stacks.tcl
 # With the routed slice, the top takes its timing views as they are and an abstract of its own (see
 # flow/ncg/slice_abstract.tcl).
 SLICE_ROUTED    := $(SLICE)/views
+
+# make chooses the slice's views when it reads the makefiles. A goal past the top's placement needs the routed
+# slice's views: while they are missing, the rule of routed-views.mk builds them in a make of its own and writes that
+# file, and since it is an included makefile, make then reads the makefiles again with the views in place.
+ROUTED_GOALS    := top-cts top-route top-eco top-final top-signoff top-views own-checks ir-maps handoff \
+                   rev2-synth rev2-eco rev2-image rev2-final rev2-signoff rev2-own-checks rev2-ir-maps rev2-spares \
+                   rev2-spares-bad handoff-rev2
+ifneq ($(filter $(ROUTED_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(SLICE_ROUTED)/ncg_slice_FF.lib),)
+include $(SLICE)/routed-views.mk
+endif
+endif
+$(SLICE)/routed-views.mk: routed-views-force
+	@echo "make: the routed slice's views are missing, so the slice is built first"
+	@$(MAKE) --no-print-directory slice-views
+	@echo "# written by make once the routed slice's views were built (flow/ncg/ncg.mk)" > $@
+.PHONY: routed-views-force
+
 ifneq ($(wildcard $(SLICE_ROUTED)/ncg_slice_FF.lib),)
 USED_VIEWS      := $(TOP)/slice_views
 VIEWS_TARGET    := top-slice-views
@@ -34,7 +52,7 @@ top-abstract: slice-place
 			$(call layout,$(TOP),flow/lib/abstract.tcl) || exit 1; \
 	done
 
-top-slice-views:
+top-slice-views: slice-views
 	@flow/stage.sh slice_views $(TOP) $(USED_VIEWS)/ncg_slice.lef $(SLICE)/6_final.odb $(SLICE_ROUTED)/ncg_slice.lef \
 		$(foreach corner,SS TT FF,$(SLICE_ROUTED)/ncg_slice_$(corner).lib) $(SLICE_STACKS) flow/ncg/slice_abstract.tcl $(TOP_FLOW) -- \
 		env VIEWS=$(USED_VIEWS) LIBS=$(SLICE_ROUTED) MACROS="$(MACROS)" DB=$(SLICE)/6_final.odb SLICE_STACKS=$(SLICE_STACKS) \
