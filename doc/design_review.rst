@@ -182,32 +182,32 @@ The plans of release 1.1 (spare cells, hold judged as sign-off judges it, an ECO
      - A spare flop with its clock tied is an unclocked register, so the place stage's constraint check and sign-off's constrained check fail. A scan flop with its test inputs tied is on no chain, so the floorplan and scan checks fail. A plain flop passes 1.1 but needs a new clock sink in 1.2, which a frozen clock tree rejects.
      - high
      - Spare flops are the design's scan flop, clocked by ``clk`` from insertion, with only D tied, in the chains and counted against 300, and fixed in place rather than held against optimization.
-     - The floorplan checks and the whole sign-off of both levels with the spares in (slice-signoff-8, and slice-signoff-9 and top-signoff-9 of make-signoff-2). Release 1.2's frozen check keeps the clock tree (rev2-checks-1).
+     - The floorplan checks and the whole sign-off of both levels with the spares in (slice-signoff-8, and slice-signoff-9 and top-signoff-9 of make-signoff-2). Release 1.2 wires a spare flop in its chain with no new clock sink, and its frozen check keeps the clock tree (rev2-signoff-1 of make-signoff-3).
    * - RR-2
      - ``make signoff`` recorded the top alone, so the slice's rows of the record came from an older run, and a slice changed by spares and an ECO stage would fail its release run's record check.
      - high
      - ``make signoff`` records both levels, and both levels' rows are renewed before the release runs.
-     - ``make signoff`` (make-signoff-2, which recorded both levels) and the release runs of release 1.1.
+     - ``make signoff`` (make-signoff-2, make-signoff-3 and make-signoff-4, each recording both levels) and the record checks of the release runs (slice-release-2 and top-release-2 of release 1.1, slice-release-4 and rev2-release-2 of release 1.2, on make-signoff-4's layouts).
    * - RR-3
      - Synthesis folds the ID constant into the read-data mux, and a new synthesis gives the changed bits other gates and names, so its cones cannot be copied onto spares, and the change would fall back to new cells for a false reason.
      - high
      - The patch is derived on the existing nets of the read-data register's bits 0, 1 and 25 with spare types only. The new synthesis is only the reference for equivalence.
-     - Release 1.2's equivalence with the changed RTL and its frozen check.
+     - Release 1.2's equivalence with the synthesis of the patched RTL and its frozen check, with no cell added or removed (rev2-signoff-1). runs/rev2_eco.rst gives the patch's logic.
    * - RR-4
      - A status bit for "output credit count is zero" reads the assembler's internal count, which lags a credit pulse by one edge and reserves credits five edges before ``out_valid``, so a testbench written from the interface reads it wrong.
      - high
      - The new bit shows the dispatcher's request queue full, sampled like the queue-empty bit, which is exact at the ports.
-     - Release 1.2's changed testbench: queue full, not full, filling and draining, in mid-traffic and after each reset.
+     - Release 1.2's patched testbench: queue full, not full, filling and draining, in mid-traffic and after each reset, on the patched RTL (bench, CI) and on the changed netlist (gatesim of rev2-signoff-1). It fails on revision 1's RTL.
    * - RR-5
      - The credit count lies in the north band and the register port in the south band, about 330 um apart, so a tap adds about 65 fF to a critical net and runs past the 200 um unbuffered limit, with no spare repeater on the way.
      - high
      - Removed with RR-4: the queue and the register port both lie in the south band, and spare clusters stand in every band and channel.
-     - Release 1.2's whole sign-off of the changed top.
+     - Release 1.2's whole sign-off of the changed top (rev2-signoff-1), with the changed paths timed at SS and FF (runs/rev2_eco.rst).
    * - RR-6
      - Fill moved in a metal-only change adds and removes cells. A fallback change adds cells and needs goals of its own. The candidate reference registers of the port budgets differ by a few ps, so the choice can flip between extractions. One cluster per 30 um of the top's bands needs more clusters than 1% of the cells gives.
      - low
      - Fill stays. The fallback has its own goals. The ECO's hold margin covers the flip. Spacing is set by reach (40 um at the top), not by band length.
-     - runs/timing_correlation.rst for the flip, runs/spares.rst for the spacing, release 1.2 for the rest.
+     - runs/timing_correlation.rst for the flip and runs/spares.rst for the spacing. Release 1.2 kept every cell and fill in place (frozen base layers in rev2-signoff-1), so no fallback was needed.
 
 Hand-off reading of release 1.0
 -------------------------------

@@ -3,6 +3,8 @@ Tegu-NCG integration notes
 
 The engine is delivered as one hardened top ``ncg`` of 377.136 x 352.080 um that contains eight copies of the hardened slice ``ncg_slice``. The accelerator places four engines, one per memory channel. This note gives what the chip needs to place, connect, clock, power and test one engine. Its figures come from the signed-off layouts of release 1.1, slice-route-12 (sign-off run slice-signoff-9) and top-route-19 (sign-off run top-signoff-9), both made by the clean-checkout run make-signoff-2 at commit 72aa996, as listed in the run table. Both levels carry spare cells (the specification's "Spare cells"). Each table names its source, so that a later run replaces it table by table.
 
+Release 1.2 delivers revision 2 of the register map (doc/interface.rst). Its top differs from release 1.1's in metal alone: 8 spare cells near the register port are wired and 20 nets are routed again on M1 to M7, with every cell, the fill, the pins, the outline, the clock tree and the grid's top layers as they were (runs/rev2_eco.rst). The slice is the same in both releases. Revision 2's figures equal release 1.1's to the 0.1 ps and 0.01 mW (sign-off run rev2-signoff-1 of the clean-checkout run make-signoff-3 at commit 55b0eda, and rev2-signoff-2 of make-signoff-4 at def2697), so the tables below serve both revisions. ``make handoff-rev2`` builds revision 2's set into ``build/handoff_rev2`` in the layout below, and ``make handoff`` builds revision 1's.
+
 Views
 -----
 
@@ -21,8 +23,8 @@ Views
      - Abstract. The slice's is the copy that the top was routed against, with real shapes in a 1 um band in front of each pin row and the M5 supply straps as pins only where the top's stacks land.
      - the layout tool (``flow/lib/abstract.tcl``, ``flow/ncg/slice_abstract.tcl``)
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - Timing models, one per corner, each written in a session of its own, from the routed netlist and an extraction made as sign-off makes it (OpenRCX, the kit's rules, the platform's via resistances), in the functional mode
-     - the layout tool (``flow/lib/abstract.tcl``), with the extraction of ``flow/lib/extract.tcl``
+     - Timing models, one per corner, each written in a session of its own in the functional mode. The slice's come from its routed netlist and an extraction made as sign-off makes it (OpenRCX, the kit's rules, the platform's via resistances), the top's from its routed netlist and sign-off's own extraction of that corner. Release 1.1's top views were written on the router's own extraction, which gave hold checks at FF up to 10.7 ps short and clock to output up to 28.6 ps early against sign-off's wires (runs/release.rst).
+     - the layout tool (``flow/lib/abstract.tcl``), with the extraction of ``flow/lib/extract.tcl`` for the slice
    * - ``ncg_slice_model_SS.txt``, ``ncg_slice_model_FF.txt``
      - The slice's model checked against its arcs timed directly on sign-off's extraction: setup and hold of each input and clock to output of each output, the largest differences by class and the worst arcs
      - ``flow/ncg/handoff_model_check.tcl``

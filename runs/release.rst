@@ -1,3 +1,171 @@
+Release 1.2
+===========
+
+Release 1.2 carries revision 2 of the register map (runs/rev2_eco.rst), made in metal alone on release 1.1's routed top. Make-signoff-3 ran ``make signoff`` in a fresh clone of commit 55b0eda with an empty build folder, at four layout threads and ``SIGNOFF_CORES=8``. The layouts were first built in that clone with one make for each of ``slice-views``, ``top-final``, ``rev2-synth`` and ``rev2-final`` while top-release-2 ran, and ``make signoff`` then found them up to date and ran the sign-off steps from 08:55. The slice (slice-route-13) and release 1.1's top (top-route-20) came out identical to make-signoff-2's (the same DEF, byte for byte, at both levels), and the change (rev2-eco-2) identical to the working build's rev2-eco-1. ``make signoff`` signed off the slice (slice-signoff-10, 15 minutes) and revision 2's top (rev2-signoff-1, 72 minutes at ``-j 8``), each with ``--record``, drew the IR maps and ran the own checks on revision 2's top.
+
+A first attempt at the early build, with the four targets in one make, built the top on the placed slice's abstract, because make chooses the slice views that the top reads when it reads the makefiles, before the slice's routed views exist. Its top route failed with 8,366 router violations, and the build folder was emptied and built again one target a make, as ``make signoff`` runs its steps. Since commit 33a47e6, make builds the routed slice's views first when a goal past the top's placement finds them missing, and reads the makefiles again: ``make top-cts`` and then ``make top-final`` from an empty build, in a scratch clone of def2697 with the rules of 33a47e6, built the slice first and then gave make-signoff-4's DEF after the clock tree and after the final stage, byte for byte, and its GDS but for the date stamps of the library and cell records (make-goals-1).
+
+The record went into runs/signoff.csv as the run wrote it, in commit def2697: the slice's rows are unchanged, and revision 2's top has rows of its own (``ncg_rev2``). The commits after 55b0eda change records and documents only, but for 33a47e6, which changes how make orders the slice's and the top's goals and changes no input of a stage.
+
+The slice's release run (slice-release-3) passed in make-signoff-3's clone at def2697. The release run of revision 2's top (rev2-release-1) started there at 10:36 at ``-j 8`` and never ended: the machine that held the clone and its build folder was replaced while it ran, and nothing of that run was kept. So make-signoff-4 ran ``make signoff`` again, in a fresh clone of def2697 with an empty build folder, at four layout threads and ``SIGNOFF_CORES=8``. The layouts were built there first, one make a target as before, from 11:07 to 11:14 (a sign-off of the slice started after them was stopped within a minute and its folder removed, since make signoff runs its own), and ``make signoff`` ran from 11:15 to 12:59 and ended with exit 0. Its sign-off runs (slice-signoff-11, 28 checks, and rev2-signoff-2, 30 checks) ended SIGNOFF PASS, and their ``--record`` left runs/signoff.csv as def2697 holds it, byte for byte, at both levels, so the clone stayed at def2697 for the release runs. Rev2-signoff-2 reads every figure of the table below as rev2-signoff-1 does, and the own checks give the same figures as below. The excerpts below are make-signoff-3's.
+
+Sign-off
+--------
+
+Slice-signoff-10::
+
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  lvs          7 of 7 items passed, 364 s
+    PASS  drc          3 of 3 items passed, 762 s
+            note: the deck ran on 36 of the die's 128 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 905 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal slice-signoff-9's.
+
+Rev2-signoff-1::
+
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  frozen       10 of 10 items passed, 435 s
+    PASS  gatesim      24 of 24 items passed, 436 s
+    PASS  slack        36 of 36 items passed, 831 s
+    PASS  mutants      2 of 2 items passed, 888 s
+    PASS  lvs          7 of 7 items passed, 1253 s
+    PASS  clocks       16 of 16 items passed, 1789 s
+    PASS  ir           2 of 2 items passed, 2102 s
+    PASS  drc          3 of 3 items passed, 4335 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS ncg_rev2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top-signoff-9)
+     - Release 1.2 (rev2-signoff-1)
+   * - Top setup at SS, func / shift
+     - +79.56 / +4,479.6 ps
+     - +79.64 / +4,479.6 ps
+   * - Top hold at FF, both modes
+     - +10.06 ps
+     - +10.06 ps
+   * - Top IR drop, VDD / VSS
+     - 0.756% / 0.686%
+     - 0.756% / 0.686%
+   * - Power, whole block
+     - 170.12 mW
+     - 170.12 mW
+   * - Port skew at SS, clock slew
+     - 21.0 ps, 36.1 ps
+     - 21.0 ps, 36.1 ps
+   * - Timed endpoints
+     - 29,047
+     - 29,049
+   * - Wire length
+     - 779,036 um
+     - 779,513 um
+   * - Placed cells
+     - 25,674
+     - 25,674
+
+Revision 2 has one more timed end in each mode, which fits the spare flop's D pin, tied low in release 1.1 and now driven from the queue count. The ends were not listed one by one.
+
+Own checks
+----------
+
+All seven passed (``make rev2-own-checks`` in make-signoff-3, on revision 2's top and its sign-off run)::
+
+    PASS vt whole (8 slices and the top): SLVT 3.4% of 131170 cells (at most 25%); L 37561, R 89167, SL 4442
+    PASS feed-through: 528 of 528 output bits come from their input bit through exactly 3 flops on clk, with no clock gate, reset or logic between them
+    PASS scan ncg chains: 117 chains; 21 of the level's own hold 5340 of 5340 scan flops; the longest chain holds 276 flops (at most 300)
+    PASS flat func SS setup: worst slack 79.6 ps at dispatcher.g_entry[3].active_q[0]$_DFF_P_/D; across the slice boundary 114.8 ps
+    PASS flat func FF hold: worst slack 10.1 ps at feed_east.q[513]$_DFF_P_/SI; across the slice boundary 19.0 ps
+    PASS flat shift FF hold: worst slack 10.1 ps at feed_east.q[513]$_DFF_P_/SI; across the slice boundary 19.5 ps
+    PASS ir VDD: 0.95% at 1.25 times the workload's power (at most 3%)
+    PASS ir VSS: 0.86% at 1.25 times the workload's power (at most 3%)
+    FOUR-STATE PASS: no control output unknown after reset
+    PASS spares used: 8 of 400 (at most 8); build/ncg/6_final.def to build/ncg_rev2/6_final.def
+    7 passed, 0 failed
+
+The four-state simulation ran on the patched RTL. ``make signoff`` ended with exit 0 at 10:40, 1 hour 45 minutes after it started.
+
+Release runs
+------------
+
+Slice-release-3 ran in make-signoff-3's clone at def2697 with its own ``--out``, from 10:24 to 10:36::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 124 s
+    PASS  drc          3 of 3 items passed, 637 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rev2-release-1 was lost with the machine, as above. In make-signoff-4's clone at def2697, each with its own ``--out``, one after the other: slice-release-4 from 12:59 to 13:09::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  drc          3 of 3 items passed, 461 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and rev2-release-2, on the configuration of revision 2, at ``-j 8`` as in make signoff, from 13:09 to 14:21::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  frozen       10 of 10 items passed, 314 s
+    PASS  slack        36 of 36 items passed, 561 s
+    PASS  mutants      2 of 2 items passed, 827 s
+    PASS  lvs          7 of 7 items passed, 1299 s
+    PASS  clocks       16 of 16 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 2192 s
+    PASS  drc          3 of 3 items passed, 4299 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ncg_rev2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal rev2-signoff-1's (setup +79.64 ps, hold +10.06 ps, 170.12 mW, 29,049 timed ends, 20 nets rerouted). Release 1.2 is released by the release bars at both levels, on the layouts of make-signoff-4, with the record of def2697.
+
+Hand-off
+--------
+
+The top's timing views of release 1.1 were written on the router's own extraction of the routed top. Written again on sign-off's own extraction of each corner (``abstract.tcl`` in one session a corner, on top-route-18, whose DEF equals top-route-19's), the views differ as below, in ps, taken as the first table entry of each arc (views-compare-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc class (FF)
+     - Arcs
+     - Sign-off's minus the router's: least, mean, most
+   * - Hold constraint
+     - 985
+     - -15.8, +6.9, +10.7
+   * - Setup constraint
+     - 987
+     - -10.3, -6.2, +18.9
+   * - Clock to output
+     - 1,257
+     - -4.8, +6.1, +28.6
+
+So the views on the router's wires asked up to 10.7 ps less hold at the top's inputs and gave outputs up to 28.6 ps early. ``make handoff`` and ``make handoff-rev2`` now write the top's views on sign-off's extraction.
+
+``make handoff-rev2`` ran in make-signoff-3's clone at def2697 beside the top's release run and ended with exit 0 in 9.5 minutes (handoff-rev2-1), and again in make-signoff-4's clone beside rev2-release-2, with exit 0 in 11 minutes and the same lines (handoff-rev2-2)::
+
+    PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.13 ps
+    PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.11 ps
+    PASS sdc ncg_func.sdc: read alone, constrained endpoints max 14525 min 14488 as in sign-off's run of the mode
+    PASS sdc ncg_shift.sdc: read alone, constrained endpoints max 14524 min 14487 as in sign-off's run of the mode
+    PASS sdc check: it failed on a copy with a broken line
+    PASS sdc check: it failed on a session short of sign-off's endpoints
+
+Revision 2's top has one more setup and one more hold end in each mode than revision 1's (14,524 and 14,487 in func), as sign-off counts them too. The slice's files are revision 1's.
+
 Release 1.1
 ===========
 

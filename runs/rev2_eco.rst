@@ -84,6 +84,64 @@ The own check ``make rev2-spares`` counts the spare cells whose pins changed net
 
 On a copy of the changed top with one more spare inverter wired (``make rev2-spares-bad``) it fails with ``FAIL spares used: 9 of 400 (at most 8)``.
 
+Sign-off
+--------
+
+Make-signoff-3 rebuilt the change on release 1.1's routed top as make rebuilds it, in a clean clone of 55b0eda (rev2-eco-2, the same DEF as rev2-eco-1 byte for byte), and its whole sign-off (rev2-signoff-1, ``-j 8``) ended SIGNOFF PASS with 30 checks, against the slice's own run of the same build (slice-signoff-10). runs/release.rst gives the excerpt. Make-signoff-4 built and signed it off again in another clean clone, of def2697 (rev2-eco-3, rev2-signoff-2), with every figure below unchanged, and the release run of this configuration there (rev2-release-2) ended SIGNOFF PASS with 31 checks, the frozen check and the record included. The figures of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Rev2-signoff-1
+   * - Cells added, removed, moved, resized
+     - 0 each (goals)
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - at most 25 (goal)
+     - 20
+   * - Spare cells used
+     - at most 8 (own check, ``make rev2-spares``)
+     - 8
+   * - Base layers, ports, pins, pin order, outline, clock tree
+     - unchanged (frozen)
+     - 0 changes each
+   * - V7, M8, V8, M9
+     - unchanged (frozen)
+     - 0 changes each
+   * - Wire length, vias
+     - none
+     - 779,513 um (477 um more than release 1.1), 281,669 vias
+
+Timing and power before and after, both on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top-signoff-9)
+     - Revision 2 (rev2-signoff-1)
+   * - Setup at SS, func
+     - +79.56 ps
+     - +79.64 ps
+   * - Hold at FF, both modes
+     - +10.06 ps
+     - +10.06 ps
+   * - Changed paths, setup at SS / hold at FF
+     - none
+     - at least +223 ps / +28.5 ps (rev2-checks-2, on the same layout)
+   * - Power at the workload, whole block
+     - 170.12 mW
+     - 170.12 mW
+   * - IR drop, VDD / VSS
+     - 0.756% / 0.686%
+     - 0.756% / 0.686%
+
+Equivalence proved the changed netlist equal to the synthesis of the patched RTL, and rtl to the patched RTL. The patched testbench passed on the patched RTL (bench, 16 runs) and on the changed netlist (gatesim, 24 of 24), and coverage and mutants ran on the patched design, with the same two survivors in the slice's RTL as in release 1.1 (runs/bench_and_mutants.rst).
+
+The own checks passed on the changed top in make-signoff-3 (``make rev2-own-checks``, 7 of 7): the scan chains shift with the spare flop in use, flat timing across the hierarchy has setup +79.6 ps and hold +10.1 ps in both modes, the summed drop is 0.95% (VDD) and 0.86% (VSS), and the spare count is 8 (runs/release.rst).
+
 Working-build trials
 --------------------
 

@@ -746,3 +746,133 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,782 die
      - rev2_eco.rst
+   * - views-compare-1
+     - ncg
+     - the top views of top-route-18 written again on sign-off's extraction of make-signoff-2, SS and FF, against those on the router's extraction: hold constraints at FF up to 10.7 ps larger, clock to output up to 28.6 ps later
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - slice-signoff-10
+     - ncg_slice
+     - make-signoff-3 at 55b0eda: sign-off of slice-route-13 (identical to slice-route-12) with --record: PASS, 28 checks
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - rev2-eco-2
+     - ncg
+     - make-signoff-3: revision 2 wired on top-route-20 (identical to top-route-19), identical to rev2-eco-1
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 router violations
+     - 132,782 die
+     - rev2_eco.rst
+   * - rev2-signoff-1
+     - ncg
+     - make-signoff-3: whole sign-off of revision 2's top with --record, ``-j 8``: PASS, 30 checks; frozen 10 of 10, 20 nets rerouted
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 132,782 die
+     - rev2_eco.rst
+   * - slice-release-3
+     - ncg_slice
+     - sign-off of slice-route-13 with --release, at def2697: PASS, 29 checks, record included
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - handoff-rev2-1
+     - both
+     - ``make handoff-rev2`` in make-signoff-3's clone: revision 2's hand-off set, SDC endpoint counts equal to rev2-signoff-1's, the slice's model check at most 0.13 ps optimistic
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - rev2-release-1
+     - ncg
+     - release run of revision 2's top at def2697 in make-signoff-3's clone, ``-j 8``: lost unfinished when the machine was replaced
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 132,782 die
+     - release.rst
+   * - slice-signoff-11
+     - ncg_slice
+     - make-signoff-4 at def2697: sign-off of slice-route-14 (identical to slice-route-13) with --record: PASS, 28 checks; the record unchanged
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - rev2-signoff-2
+     - ncg
+     - make-signoff-4: whole sign-off of revision 2's top (rev2-eco-3 on top-route-21, as make rebuilt them) with --record, ``-j 8``: PASS, 30 checks, every figure as rev2-signoff-1; the record unchanged
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - slice-release-4
+     - ncg_slice
+     - sign-off of slice-route-14 with --release, at def2697: PASS, 29 checks, record included
+     - +128.7
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,431 die
+     - release.rst
+   * - rev2-release-2
+     - ncg
+     - sign-off of revision 2's top of make-signoff-4 with --release, ``-j 8``, at def2697: PASS, 31 checks, frozen and record included
+     - +79.6
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - make-goals-1
+     - ncg
+     - ``make top-cts``, then ``make top-final``, from an empty build in a scratch clone of def2697 with the rules of 33a47e6: the routed slice built first, then the top to GDS; the same clock-tree and final DEF as make-signoff-4's
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - handoff-rev2-2
+     - both
+     - ``make handoff-rev2`` in make-signoff-4's clone: revision 2's set again, beside rev2-release-2, with the same check lines as handoff-rev2-1: SDC endpoint counts equal to rev2-signoff-2's, the slice's model check at most 0.13 ps optimistic
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
