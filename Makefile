@@ -3,22 +3,39 @@ include tools/tools.mk
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 MACROS   := fakeram7_256x32 fakeram_256x64 fakeram_256x128
 
+# speed grade: 1000 (1.0 GHz, releases 1.0 to 1.2) or 1100 (1.1 GHz, release 1.3)
+# Each grade has its own build folders, constraints, configurations and sign-off runs, named with its suffix, and
+# the layout scripts read its settings from flow/grades. The 1.1 GHz grade is built from a copy of the RTL with
+# register map revision 2 applied, as revision 2's top is.
+GRADE             ?= 1000
+export GRADE
+GRADE_SUFFIX      := $(if $(filter 1000,$(GRADE)),,_$(GRADE))
+GRADE_SETTINGS    := flow/grades/$(GRADE).tcl
+SOURCE            := $(if $(GRADE_SUFFIX),build/ncg$(GRADE_SUFFIX)/source/,)
+SOURCE_TARGET     := $(if $(GRADE_SUFFIX),grade-source,)
+SLICE_CONSTRAINTS := constraints/ncg_slice$(GRADE_SUFFIX)_func.sdc
+TOP_CONSTRAINTS   := constraints/ncg$(GRADE_SUFFIX)_func.sdc
+SLICE_CONFIG      := signoff/ncg_slice$(GRADE_SUFFIX).toml
+TOP_CONFIG        := signoff/ncg$(GRADE_SUFFIX).toml
+SLICE_RUN         := build/signoff/ncg_slice$(GRADE_SUFFIX)
+TOP_RUN           := build/signoff/ncg$(GRADE_SUFFIX)
+
 # slice
-SLICE           := build/ncg_slice
-SLICE_RTL       := rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/slice/*.sv))
-SLICE_SDC       := constraints/ncg_slice_func.sdc constraints/ocv.sdc
-SLICE_FLOW      := flow/ncg_slice/setup.tcl $(FLOW_LIB)
+SLICE           := build/ncg_slice$(GRADE_SUFFIX)
+SLICE_RTL       := $(addprefix $(SOURCE),rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/slice/*.sv)))
+SLICE_SDC       := $(SLICE_CONSTRAINTS) constraints/ncg_slice_func_common.sdc constraints/ocv.sdc
+SLICE_FLOW      := flow/ncg_slice/setup.tcl $(GRADE_SETTINGS) $(FLOW_LIB)
 SLICE_PLACED    := $(SLICE)/4_place.def
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-image slice-check slice-early slice-equiv
 
 slice: slice-place slice-image
 
-slice-synth:
+slice-synth: $(SOURCE_TARGET)
 	@mkdir -p $(SLICE)/synth
 	@printf '%s\n' $(SLICE_RTL) > $(SLICE)/synth/files.f
 	@flow/stage.sh synth $(SLICE) $(SLICE)/synth/synth.v $(SLICE)/synth/files.f $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) -- \
-		$(call synthesize,ncg_slice,constraints/ncg_slice_func.sdc,$(SLICE)/synth,$(SLICE)/synth/files.f)
+		$(call synthesize,ncg_slice,$(SLICE_CONSTRAINTS),$(SLICE)/synth,$(SLICE)/synth/files.f)
 
 slice-floorplan: slice-synth
 	@flow/stage.sh floorplan $(SLICE) $(SLICE)/2_floorplan.odb $(SLICE)/synth.stamp flow/ncg_slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_SDC) -- \
@@ -43,7 +60,7 @@ slice-check: slice-place
 		openroad -no_init -exit flow/ncg_slice/check_floorplan.tcl
 
 slice-early: slice-place
-	signoff run signoff/ncg_slice.toml --early $(SLICE_PLACED)
+	signoff run $(SLICE_CONFIG) --early $(SLICE_PLACED)
 
 slice-equiv: slice-place
 	$(call equivalence,ncg_slice,$(SLICE)/synth/files.f,$(SLICE)/4_place.v,$(SLICE)/equiv)
@@ -54,6 +71,7 @@ include flow/ncg_slice/backend.mk
 # top level
 include flow/ncg/ncg.mk
 include flow/ncg/rev2.mk
+include flow/grade.mk
 
 # own checks
 include flow/checks.mk
@@ -89,7 +107,12 @@ power-sources: top-pdn
 # every level from the sources to GDS, sign-off, then the own checks; a failing step does not stop the rest
 # Release 1.2 signs off the slice and the top of register map revision 2, built on release 1.1's routed top.
 # Release 1.1's steps were: slice-final slice-views slice-signoff top-final top-signoff ir-maps own-checks.
+# The 1.1 GHz grade (make signoff-1100) signs off its own slice and top.
+ifeq ($(GRADE),1000)
 SIGNOFF_STEPS ?= slice-final slice-views slice-signoff top-final rev2-final rev2-signoff rev2-ir-maps rev2-own-checks
+else
+SIGNOFF_STEPS ?= slice-final slice-views slice-signoff top-final top-signoff ir-maps grade-own-checks
+endif
 
 .PHONY: signoff
 signoff:
@@ -104,7 +127,7 @@ signoff:
 HANDOFF            ?= build/handoff
 HANDOFF_WORK       ?= build/handoff_work
 HANDOFF_TOP        ?= $(TOP)
-HANDOFF_TOP_RUN    ?= build/signoff/ncg
+HANDOFF_TOP_RUN    ?= $(TOP_RUN)
 TOP_HANDOFF_VIEWS  := $(HANDOFF_WORK)/ncg/views
 HANDOFF_MODES      := func shift
 HANDOFF_CORNERS    := SS TT FF
@@ -112,14 +135,14 @@ HANDOFF_STA        := sta -no_init -no_splash -exit
 HANDOFF_INPUTS     := $(foreach level,$(SLICE) $(HANDOFF_TOP),$(foreach suffix,gds def odb v spef,$(level)/6_final.$(suffix))) \
                       $(SLICE_VIEWS_DIR)/ncg_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) \
                       $(USED_VIEWS)/ncg_slice.lef \
-                      $(foreach run,build/signoff/ncg_slice $(HANDOFF_TOP_RUN),$(run)/report.json \
+                      $(foreach run,$(SLICE_RUN) $(HANDOFF_TOP_RUN),$(run)/report.json \
                           $(foreach mode,$(HANDOFF_MODES),$(run)/timing/$(mode)/SS/sta.tsv) \
                           $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef) \
                           $(foreach net,VDD VSS,$(run)/ir/$(net).voltage.csv))
 
 # each level's layout folder and sign-off run
-level_dir = $(if $(filter ncg,$(1)),$(HANDOFF_TOP),build/$(1))
-level_run = $(if $(filter ncg,$(1)),$(HANDOFF_TOP_RUN),build/signoff/$(1))
+level_dir = $(if $(filter ncg,$(1)),$(HANDOFF_TOP),$(SLICE))
+level_run = $(if $(filter ncg,$(1)),$(HANDOFF_TOP_RUN),$(SLICE_RUN))
 
 # The hand-off sessions read the kit's sequential libraries from run-time copies whose clock gates pass the
 # clock in shift mode too, as in sign-off's timing.
@@ -135,7 +158,7 @@ top-views:
 		flow/stage.sh top_view_$$corner $(HANDOFF_WORK)/ncg $(TOP_HANDOFF_VIEWS)/ncg_$$corner.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef \
 			$(USED_VIEWS)/ncg_slice.lef $(USED_VIEWS)/ncg_slice_$$corner.lib $(TOP_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
 			env BLOCK=ncg VIEWS=$(TOP_HANDOFF_VIEWS) CORNER=$$corner MACROS= BLOCKS="ncg_slice $(USED_VIEWS)" \
-			DB=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP_RUN)/parasitics/$$corner.spef SDC=constraints/ncg_func.sdc \
+			DB=$(HANDOFF_TOP)/6_final.odb SPEF=$(HANDOFF_TOP_RUN)/parasitics/$$corner.spef SDC=$(TOP_CONSTRAINTS) \
 			$(call layout,$(HANDOFF_WORK)/ncg,flow/lib/abstract.tcl) || exit 1; \
 	done
 
@@ -206,7 +229,7 @@ handoff_short_count = \
 # the slice's timing views against its arcs timed directly on sign-off's extraction, at most 5 ps optimistic
 handoff_model = \
 	for corner in SS FF; do \
-		env BLOCK=ncg_slice CORNER=$$corner MACROS="$(MACROS)" NETLIST=$(SLICE)/6_final.v SPEF=build/signoff/ncg_slice/parasitics/$$corner.spef \
+		env BLOCK=ncg_slice CORNER=$$corner MACROS="$(MACROS)" NETLIST=$(SLICE)/6_final.v SPEF=$(SLICE_RUN)/parasitics/$$corner.spef \
 			SDC=$(SLICE_VIEWS_DIR)/ncg_slice_views.sdc MODEL=$(SLICE_VIEWS_DIR)/ncg_slice_$$corner.lib BOUND=5 OUT=$(HANDOFF_WORK)/model_$$corner \
 			$(HANDOFF_STA) flow/ncg/handoff_model_check.tcl > $(HANDOFF_WORK)/model_$$corner.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/model_$$corner.log || echo "FAIL model check $$corner: no verdict"; \
@@ -218,7 +241,7 @@ handoff: top-views
 	@for input in $(HANDOFF_INPUTS); do \
 		[ -f $$input ] || { echo "make handoff: $$input is missing; make signoff builds it with the sign-off runs of the slice and of revision 2's top, and make top-signoff that of revision 1's top"; exit 1; }; \
 	done
-	@python3 -B flow/ncg/handoff_power.py build/signoff/ncg_slice --layout $(SLICE)/6_final.def --check
+	@python3 -B flow/ncg/handoff_power.py $(SLICE_RUN) --layout $(SLICE)/6_final.def --check
 	@python3 -B flow/ncg/handoff_power.py $(HANDOFF_TOP_RUN) --layout $(HANDOFF_TOP)/6_final.def --check
 	@for level in ncg_slice ncg; do rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level $(HANDOFF_WORK)/$$level; done
 	@python3 -B flow/ncg/handoff_liberty.py $(HANDOFF_LIBERTY) $(HANDOFF_KIT_SEQ)
@@ -235,7 +258,7 @@ handoff: top-views
 	@python3 -B flow/ncg/handoff_pins.py $(HANDOFF_TOP)/6_final.def $(HANDOFF)/ncg/ncg.lef > $(HANDOFF)/ncg/ncg_pins.rst
 	@python3 -B flow/ncg/handoff_coupling.py $(HANDOFF_TOP)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		$(USED_VIEWS)/ncg_slice.lef --spef $(HANDOFF_TOP_RUN)/parasitics/SS.spef > $(HANDOFF)/ncg/ncg_coupling.txt
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(HANDOFF_TOP_RUN) --slice-run build/signoff/ncg_slice > $(HANDOFF_WORK)/ir_summed.txt
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(HANDOFF_TOP_RUN) --slice-run $(SLICE_RUN) > $(HANDOFF_WORK)/ir_summed.txt
 	@$(call handoff_ir,ncg_slice)
 	@$(call handoff_ir,ncg)
 	@ls -l $(HANDOFF)/*

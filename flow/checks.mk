@@ -6,7 +6,7 @@ CHECK_PYTHON    := python3 -B
 
 # the routed top and its sign-off run: release 1.1's unless a revision names its own
 CHECK_TOP       ?= $(TOP)
-CHECK_TOP_RUN   ?= build/signoff/ncg
+CHECK_TOP_RUN   ?= $(TOP_RUN)
 
 # each level's latest netlist: routed once it exists, placed until then
 CHECK_SLICE_NETLIST := $(firstword $(wildcard $(SLICE)/6_final.v) $(SLICE)/4_place.v)
@@ -41,7 +41,7 @@ flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 	done; done; exit $$status
 
 check-flat:
-	@$(call flat_timing,$(SLICE)/6_final.v,$(CHECK_TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,$(CHECK_TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,,$(CHECK_TOP_RUN)/timing/$$mode/$$corner/effective.sdc)
+	@$(call flat_timing,$(SLICE)/6_final.v,$(CHECK_TOP)/6_final.v,$(SLICE_RUN)/parasitics/$$corner.spef,$(CHECK_TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,,$(CHECK_TOP_RUN)/timing/$$mode/$$corner/effective.sdc)
 
 # a trial on the placed levels, with parasitics estimated from placement and ideal clocks
 CHECK_ESTIMATES := $(CHECKS)/flat/estimate
@@ -59,7 +59,7 @@ check-flat-estimate: $(CHECK_ESTIMATES)/ncg_slice.spef $(CHECK_ESTIMATES)/ncg.sp
 	@$(call flat_timing,$(SLICE)/4_place.v,$(TOP)/4_place.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,placed netlists with parasitics estimated from placement (no sign-off extraction),estimate_)
 
 check-ir:
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(CHECK_TOP_RUN) --slice-run build/signoff/ncg_slice
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(CHECK_TOP_RUN) --slice-run $(SLICE_RUN)
 
 # Each check runs in a make of its own, so that one failure does not stop the others.
 checks_make = $(MAKE) --no-print-directory
@@ -98,7 +98,7 @@ own-checks-bad:
 	@$(call must_fail,shift,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/scan_shift.py $(BAD)/top_stuck_enable.v --top ncg \
 		--slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_LIBERTY) --build $(BAD)/shift,^    chain 100 .* bits wrong)
 	@$(call must_fail,flat,$(call flat_timing,$(SLICE)/4_place.v,$(BAD)/missing.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,none,bad_),missing.v does not exist)
-	@$(call must_fail,flat_constraints,$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,build/signoff/ncg_slice/parasitics/$$corner.spef,build/signoff/ncg/parasitics/$$corner.spef,propagated,extracted by sign-off,bad_constraints_,$(BAD)/missing/$$mode/$$corner.sdc),missing/func/SS.sdc does not exist)
+	@$(call must_fail,flat_constraints,$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,$(SLICE_RUN)/parasitics/$$corner.spef,$(TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,bad_constraints_,$(BAD)/missing/$$mode/$$corner.sdc),missing/func/SS.sdc does not exist)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py move-cluster $(SLICE)/4_place.def $(BAD)/slice_moved_spares.def --cluster 5
 	@$(call must_fail,spares,env MACROS="$(MACROS)" DEF=$(BAD)/slice_moved_spares.def SYNTH_NETLIST=$(SLICE)/synth/synth.v \
 		openroad -no_init -exit flow/ncg_slice/check_floorplan.tcl,^FAIL spares)
@@ -106,7 +106,7 @@ own-checks-bad:
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
 
 # drop maps of each level's last sign-off run, at the workload's own power
-IR_MAP_RUNS ?= ncg_slice ncg
+IR_MAP_RUNS ?= ncg_slice$(GRADE_SUFFIX) ncg$(GRADE_SUFFIX)
 
 .PHONY: ir-maps
 ir-maps:

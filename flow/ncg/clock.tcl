@@ -290,7 +290,7 @@ report_stage 5_cts_tree
 # The limits on the nets that the trees changed, and setup with the trees built. Hold is repaired on the global
 # routes, where the wires' delays are close to the final ones.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [margin top cts setup]
 detailed_placement
 check_placement
 

@@ -61,21 +61,21 @@ foreach line $lines {
 }
 
 # setup on extracted wires
-# The same 80 ps as on the global routes, so that the hold cells below find the setup slack that they take.
+# The same margin as on the global routes, so that the hold cells below find the setup slack that they take.
 set before {}
 foreach inst [$design getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin 80 -skip_buffer_removal {*}$hold_repair_options
+repair_timing -setup -setup_margin [margin top eco setup] -skip_buffer_removal {*}$hold_repair_options
 
 # hold on extracted wires
 # The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
-# under 10 ps on the extracted wires get delay cells here. Sign-off picks its reference register at each corner,
+# under the hold margin (10 ps) on the extracted wires get delay cells here. Sign-off picks its reference register at each corner,
 # within 0.8 ps of the one picked here for both, and the ECO's own wires are not extracted again, so 10 ps
 # leaves sign-off at least 5 ps.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -hold -hold_margin [margin top eco hold] {*}$hold_repair_options
 set_dont_use $delay_cells
 set added {}
 foreach inst [$design getInsts] {

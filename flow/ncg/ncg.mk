@@ -1,9 +1,10 @@
 # top
-TOP             := build/ncg
+TOP             := build/ncg$(GRADE_SUFFIX)
 TOP_VIEWS       := $(TOP)/views
-TOP_RTL         := rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC         := constraints/ncg_func.sdc constraints/ocv.sdc
-TOP_FLOW        := flow/ncg/setup.tcl tools/repair.tcl $(FLOW_LIB)
+TOP_FILES       := rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL         := $(addprefix $(SOURCE),$(TOP_FILES))
+TOP_SDC         := $(TOP_CONSTRAINTS) constraints/ncg_func_common.sdc constraints/ocv.sdc
+TOP_FLOW        := flow/ncg/setup.tcl $(GRADE_SETTINGS) tools/repair.tcl $(FLOW_LIB)
 TOP_PLACED      := $(TOP)/4_place.def
 SLICE_STACKS    := $(SLICE)/power_stacks.tcl
 
@@ -17,7 +18,7 @@ SLICE_ROUTED    := $(SLICE)/views
 # file, and since it is an included makefile, make then reads the makefiles again with the views in place.
 ROUTED_GOALS    := top-cts top-route top-eco top-final top-signoff top-views own-checks ir-maps handoff \
                    rev2-synth rev2-eco rev2-image rev2-final rev2-signoff rev2-own-checks rev2-ir-maps rev2-spares \
-                   rev2-spares-bad handoff-rev2
+                   rev2-spares-bad handoff-rev2 grade-own-checks
 ifneq ($(filter $(ROUTED_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(SLICE_ROUTED)/ncg_slice_FF.lib),)
 include $(SLICE)/routed-views.mk
@@ -48,7 +49,7 @@ top: top-place top-image
 top-abstract: slice-place
 	@for corner in SS TT FF; do \
 		flow/stage.sh view_$$corner $(TOP) $(TOP_VIEWS)/ncg_slice_$$corner.lib $(SLICE)/4_place.odb $(SLICE_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
-			env BLOCK=ncg_slice VIEWS=$(TOP_VIEWS) CORNER=$$corner MACROS="$(MACROS)" DB=$(SLICE)/4_place.odb SDC=constraints/ncg_slice_func.sdc \
+			env BLOCK=ncg_slice VIEWS=$(TOP_VIEWS) CORNER=$$corner MACROS="$(MACROS)" DB=$(SLICE)/4_place.odb SDC=$(SLICE_CONSTRAINTS) \
 			$(call layout,$(TOP),flow/lib/abstract.tcl) || exit 1; \
 	done
 
@@ -58,12 +59,12 @@ top-slice-views: slice-views
 		env VIEWS=$(USED_VIEWS) LIBS=$(SLICE_ROUTED) MACROS="$(MACROS)" DB=$(SLICE)/6_final.odb SLICE_STACKS=$(SLICE_STACKS) \
 		$(call layout,$(TOP),flow/ncg/slice_abstract.tcl)
 
-top-synth: $(VIEWS_TARGET)
+top-synth: $(VIEWS_TARGET) $(SOURCE_TARGET)
 	@mkdir -p $(TOP)/synth
 	@printf '%s\n' $(TOP_RTL) > $(TOP)/synth/files.f
 	@flow/stage.sh synth $(TOP) $(TOP)/synth/synth.v $(TOP)/synth/files.f $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS) $(SYNTH_SCRIPT) -- \
 		env SYNTH_BLOCKS="$(USED_VIEWS)/ncg_slice_SS.lib $(USED_VIEWS)/ncg_slice.lef" \
-		$(call synthesize,ncg,constraints/ncg_func.sdc,$(TOP)/synth,$(TOP)/synth/files.f)
+		$(call synthesize,ncg,$(TOP_CONSTRAINTS),$(TOP)/synth,$(TOP)/synth/files.f)
 
 top-floorplan: top-synth
 	@flow/stage.sh floorplan $(TOP) $(TOP)/2_floorplan.odb $(TOP)/synth.stamp $(SLICE_STACKS) $(SLICE_VIEWS) flow/ncg/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) -- \
@@ -88,7 +89,7 @@ top-check: top-place
 		openroad -no_init -exit flow/ncg/check_floorplan.tcl
 
 top-early: top-place
-	signoff run signoff/ncg.toml --early $(TOP_PLACED)
+	signoff run $(TOP_CONFIG) --early $(TOP_PLACED)
 
 # back end
 BACKEND_FILES   := $(SLICE_VIEWS) flow/ncg/backend.tcl $(TOP_FLOW) $(TOP_SDC)
@@ -136,4 +137,4 @@ top-final: top-eco
 SIGNOFF_CORES ?= 4
 
 top-signoff: top-final
-	signoff run signoff/ncg.toml -j $(SIGNOFF_CORES) --record --out build/signoff/ncg
+	signoff run $(TOP_CONFIG) -j $(SIGNOFF_CORES) --record --out $(TOP_RUN)

@@ -15,10 +15,10 @@ rev2-source:
 
 rev2-synth: rev2-source $(VIEWS_TARGET)
 	@mkdir -p $(REV2)/synth
-	@printf '%s\n' $(addprefix $(REV2_SOURCE)/,$(TOP_RTL)) > $(REV2)/synth/files.f
+	@printf '%s\n' $(addprefix $(REV2_SOURCE)/,$(TOP_FILES)) > $(REV2)/synth/files.f
 	@flow/stage.sh synth $(REV2) $(REV2)/synth/synth.v $(REV2)/synth/files.f $(REV2)/source.stamp $(TOP_SDC) $(SLICE_VIEWS) $(SYNTH_SCRIPT) -- \
 		env SYNTH_BLOCKS="$(USED_VIEWS)/ncg_slice_SS.lib $(USED_VIEWS)/ncg_slice.lef" \
-		$(call synthesize,ncg,constraints/ncg_func.sdc,$(REV2)/synth,$(REV2)/synth/files.f)
+		$(call synthesize,ncg,$(TOP_CONSTRAINTS),$(REV2)/synth,$(REV2)/synth/files.f)
 
 # the ECO reads the routed top that make builds for release 1.1, and writes its own folder
 rev2-eco: top-final

@@ -61,7 +61,7 @@ report_stage 5_global_route_before
 
 # repair on the global routes
 # Limits of slew, load and fanout on the routed lengths, then setup at SS, then hold at both corners with a
-# margin for the detailed routes. Setup is repaired to 80 ps, so that the hold cells that the port inputs need
+# margin for the detailed routes. Setup is repaired with room above zero (80 ps at 1.0 GHz), so that the hold cells that the port inputs need
 # find the setup slack that they take: with 5 ps, one request input came out at 7 ps. Setup repair ends with a
 # hold pass of its own, so both take the same hold settings. The delay cells, which the platform keeps out of
 # every other step, serve hold alone: at FF the largest gives 2.6 times a BUFx2's delay in 1.4 times its area.
@@ -69,8 +69,8 @@ global_route -start_incremental
 repair_design
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -setup -setup_margin 80 -skip_buffer_removal {*}$hold_repair_options
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 {*}$hold_repair_options
+repair_timing -setup -setup_margin [margin top route setup] -skip_buffer_removal {*}$hold_repair_options
+repair_timing -hold -hold_margin [margin top route hold] -max_buffer_percent 30 {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -1,7 +1,8 @@
 set block ncg
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ncg"}]
+source flow/lib/grade.tcl
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ncg$grade_suffix"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
-set constraints constraints/ncg_func.sdc
+set constraints constraints/ncg${grade_suffix}_func.sdc
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
@@ -48,7 +49,7 @@ set m8_spacing 1.0
 
 # Heights of the M8 strap pairs: one on each stack row of the slices, as the slice build wrote them, and one in
 # the middle of each band and of the row channel.
-set slice_stacks [expr {[info exists ::env(SLICE_STACKS)] ? $::env(SLICE_STACKS) : "build/ncg_slice/power_stacks.tcl"}]
+set slice_stacks [expr {[info exists ::env(SLICE_STACKS)] ? $::env(SLICE_STACKS) : "build/ncg_slice$grade_suffix/power_stacks.tcl"}]
 proc power_rows {} {
     global slice_stacks
     source $slice_stacks

@@ -45,9 +45,9 @@ slice-views: slice-final
 	@for corner in SS TT FF; do \
 		flow/stage.sh final_view_$$corner $(SLICE) $(SLICE_VIEWS_DIR)/ncg_slice_$$corner.lib $(SLICE)/final_rc.stamp $(SLICE_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
 			env BLOCK=ncg_slice VIEWS=$(SLICE_VIEWS_DIR) CORNER=$$corner MACROS="$(MACROS)" DB=$(SLICE_FINAL).odb \
-			SPEF=$(SLICE_FINAL)_rc.spef SDC=constraints/ncg_slice_func.sdc \
+			SPEF=$(SLICE_FINAL)_rc.spef SDC=$(SLICE_CONSTRAINTS) \
 			$(call layout,$(SLICE),flow/lib/abstract.tcl) || exit 1; \
 	done
 
 slice-signoff: slice-final
-	signoff run signoff/ncg_slice.toml --record --out build/signoff/ncg_slice
+	signoff run $(SLICE_CONFIG) --record --out $(SLICE_RUN)

@@ -99,13 +99,13 @@ report_clock_skew > $build/5_cts_skew.rpt
 report_stage 5_cts_tree
 
 # repair
-# setup at the slow corner, then hold at both with 10 ps kept for flat timing at the top, where hold inside a block
+# setup at the slow corner, then hold at both with a margin kept for flat timing at the top, where hold inside a block
 # reads a few ps worse
-# With the spare clusters in the logic column, the loop of the running offset lost 16 ps, so setup is repaired
-# to 100 ps here and 90 ps on the routes. Sign-off reads the worst ends up to 12 ps above this session.
+# With the spare clusters in the logic column, the loop of the running offset lost 16 ps, so the 1.0 GHz grade
+# repairs setup to 100 ps here and 90 ps on the routes. Sign-off reads the worst ends up to 12 ps above this session.
 repair_design
-repair_timing -setup -setup_margin 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin [margin slice cts setup]
+repair_timing -hold -hold_margin [margin slice cts hold] -max_buffer_percent 30
 detailed_placement
 check_placement
 

@@ -28,7 +28,7 @@ foreach inst [$design getInsts] {
 repair_design
 
 # setup at SS, with the margin that the route stage kept
-repair_timing -setup -setup_margin 90 -skip_buffer_removal
+repair_timing -setup -setup_margin [margin slice eco setup] -skip_buffer_removal
 
 # hold at both corners
 # Flat timing at the top reads hold inside a block 4 to 6 ps worse than the block alone, so the ends keep 10 ps
@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin 90 -skip_buffer_removal
 # cells are used, and only where an end misses that margin.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 {*}$hold_repair_options
+repair_timing -hold -hold_margin [margin slice eco hold] {*}$hold_repair_options
 set_dont_use $delay_cells
 
 set moved {}

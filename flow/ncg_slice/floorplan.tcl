@@ -47,8 +47,14 @@ set column_height [expr {max([height_of $offset0], [height_of $offset2]) + $load
 # rows come in steps of eight (2.16 um), so that the value banks stand on the M4 track grid, and the nearest step to the area is taken
 set row_height 0.27
 set site_width 0.054
-set rows [expr {max(8 * int(round($height_by_area / $row_height / 8)), 8 * int(ceil($column_height / $row_height / 8)))}]
-set sites [expr {int(round($rows * $row_height / 2.0 / $site_width))}]
+# A grade that fixes the outline gives its rows and sites instead.
+if {[llength $slice_outline]} {
+    lassign $slice_outline rows sites
+    if {$rows * $row_height < $column_height} { error "floorplan: $rows rows do not hold the memory columns" }
+} else {
+    set rows [expr {max(8 * int(round($height_by_area / $row_height / 8)), 8 * int(ceil($column_height / $row_height / 8)))}]
+    set sites [expr {int(round($rows * $row_height / 2.0 / $site_width))}]
+}
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
 source $platform/openRoad/make_tracks.tcl
 

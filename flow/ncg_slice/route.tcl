@@ -17,8 +17,8 @@ report_stage 5_global_route_before
 # setup margin as at the tree, hold margin for flat timing at the top
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 90
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin [margin slice route setup]
+repair_timing -hold -hold_margin [margin slice route hold] -max_buffer_percent 30
 detailed_placement
 check_placement
 global_route -end_incremental

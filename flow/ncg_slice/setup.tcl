@@ -1,7 +1,8 @@
 set block ncg_slice
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ncg_slice"}]
+source flow/lib/grade.tcl
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ncg_slice$grade_suffix"}]
 set macros {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
-set constraints constraints/ncg_slice_func.sdc
+set constraints constraints/ncg_slice${grade_suffix}_func.sdc
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
