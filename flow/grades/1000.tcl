@@ -16,3 +16,12 @@ set top_margins {
     route {setup 80 hold 5}
     eco   {setup 80 hold 10}
 }
+
+# one round of ECO repair on the routes
+set eco_rounds 1
+
+# the top's own placed cells, spare cells included, as the specification plans them
+set top_planned_cells 26000
+
+# no class of path takes a margin of its own
+set top_class_margins {}

@@ -6,6 +6,9 @@ set grade_suffix _1100
 set slice_outline {560 1400}
 
 # Setup and hold margins of each repair step, in ps.
+# On the 0.909 ns trial the top's hold passes took at most 0.4 ps of setup from any class but the request
+# inputs, so the top's steps repair setup to 30 ps, the +10 ps target with room for the routes and sign-off's
+# extraction. The slice keeps its 1.0 GHz margins, which it meets at 0.909 ns.
 set slice_margins {
     cts   {setup 100 hold 10}
     route {setup 90 hold 10}
@@ -13,6 +16,22 @@ set slice_margins {
 }
 set top_margins {
     cts   {setup 10}
-    route {setup 80 hold 5}
-    eco   {setup 80 hold 10}
+    route {setup 30 hold 5}
+    eco   {setup 30 hold 10}
+    eco2  {setup 20 hold 10}
 }
+
+# The request inputs share their port nets between the dispatcher's entry registers whose setup is tight and
+# those whose hold is, so a hold cell there delays both: the second round's hold pass took 30.3 ps of their setup
+# on the trial. Their capture registers are repaired with 50 ps more setup uncertainty than the constraints'
+# 30 ps, which aims them at 80 ps.
+set top_class_margins {
+    request_inputs {clock_pins {dispatcher.g_entry*/CLK} setup_uncertainty 80}
+}
+
+# A second ECO round times the first round's result on a fresh extraction, since the first round's hold cells
+# and their wires are not extracted in its own session.
+set eco_rounds 2
+
+# the top's own placed cells, spare cells included, planned by class from the first 0.909 ns trial
+set top_planned_cells 27000

@@ -60,3 +60,15 @@ proc check_supplies {} {
 proc um {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
+
+# every end's worst slack on one side, with its start, as lines of sign-off's timing tables
+proc write_end_slacks {file side} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set out [open $file w]
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+        set start [lindex [[$end path] pins] end]
+        puts $out [format "slack\t%s\t%s\t0\t%.6f\t%s\t%s" $side $check [expr {[$end slack] * 1e9}] \
+            [get_full_name [$end pin]] [get_full_name $start]]
+    }
+    close $out
+}

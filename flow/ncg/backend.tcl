@@ -229,3 +229,20 @@ proc report_feed_through {def report} {
     foreach stray $strays { puts $file $stray }
     close $file
 }
+
+# class margins of the grade
+# The capture registers of a class take a larger setup uncertainty in the setup repairs alone, so that setup
+# repair keeps the room that the hold cells of that class take later. Reports and hold repair see the
+# constraints' own uncertainty.
+proc class_margins {state} {
+    global top_class_margins
+    foreach {class settings} $top_class_margins {
+        set pins [get_pins [dict get $settings clock_pins]]
+        if {![llength $pins]} { error "class margins: $class finds no clock pin" }
+        if {$state eq "on"} {
+            set_clock_uncertainty -setup [dict get $settings setup_uncertainty] $pins
+        } else {
+            unset_clock_uncertainty -setup $pins
+        }
+    }
+}

@@ -1,6 +1,11 @@
 source flow/ncg/setup.tcl
 source flow/ncg/backend.tcl
-open_top_corners 5_route
+# The first round starts from the routes. A grade may time its result again on a fresh extraction and repair
+# what the first round's own cells and wires took, as a second round.
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+set start [expr {$round == 1 ? "5_route" : "5_eco"}]
+set finish [expr {$round == 1 ? "5_eco" : "5_eco$round"}]
+open_top_corners $start
 set ::clock_tree_built 1
 
 # extracted wires first
@@ -9,13 +14,15 @@ set ::clock_tree_built 1
 # a tree without wires, it put the port inputs' hold 8 ps off. They are read again so that the port loads reach
 # them.
 foreach corner $corners {
-    read_spef -corner $corner $build/5_route_rc.spef
+    read_spef -corner $corner $build/${start}_rc.spef
 }
 read_layout_constraints
 foreach corner $corners {
-    read_spef -corner $corner $build/5_route_rc.spef
+    read_spef -corner $corner $build/${start}_rc.spef
 }
 set design [ord::get_db_block]
+write_end_slacks $build/${finish}_setup_start.tsv max
+write_end_slacks $build/${finish}_hold_start.tsv min
 
 # drivers of slow edges
 # A few feed-through wires, which placement holds against buffering, came out longer on the routes than the
@@ -25,7 +32,8 @@ set design [ord::get_db_block]
 set largest {INV INVx13 BUF BUFx16f}
 set resized {}
 set repeaters {}
-set file [open $build/5_route_slew.rpt]
+if {$round > 1} { report_check_types -max_slew -violators > $build/${start}_slew.rpt }
+set file [open $build/${start}_slew.rpt]
 set lines [split [read $file] \n]
 close $file
 foreach line $lines {
@@ -66,7 +74,11 @@ set before {}
 foreach inst [$design getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin [margin top eco setup] -skip_buffer_removal {*}$hold_repair_options
+set step [expr {$round == 1 ? "eco" : "eco$round"}]
+class_margins on
+repair_timing -setup -setup_margin [margin top $step setup] -skip_buffer_removal {*}$hold_repair_options
+class_margins off
+write_end_slacks $build/${finish}_setup_before_hold.tsv max
 
 # hold on extracted wires
 # The repair on global routes leaves a few picoseconds of hold to the detailed routes, so paths that come out
@@ -75,8 +87,10 @@ repair_timing -setup -setup_margin [margin top eco setup] -skip_buffer_removal {
 # leaves sign-off at least 5 ps.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin [margin top eco hold] {*}$hold_repair_options
+repair_timing -hold -hold_margin [margin top $step hold] {*}$hold_repair_options
 set_dont_use $delay_cells
+write_end_slacks $build/${finish}_setup_after_hold.tsv max
+write_end_slacks $build/${finish}_hold_after_hold.tsv min
 set added {}
 foreach inst [$design getInsts] {
     set name [$inst getName]
@@ -113,6 +127,6 @@ foreach name $moved {
     }
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/5_eco_drc.rpt -verbose 1
-save_stage 5_eco
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/${finish}_drc.rpt -verbose 1
+save_stage $finish
 puts "eco: [llength $resized] cells resized, [llength $repeaters] repeaters and [llength $added] cells added"

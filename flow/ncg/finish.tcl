@@ -1,6 +1,6 @@
 source flow/ncg/setup.tcl
 source flow/ncg/backend.tcl
-open_top_corners 5_eco
+open_top_corners [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_eco"}]
 set ::clock_tree_built 1
 read_layout_constraints
 
@@ -24,28 +24,5 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final
 report_feed_through $build/6_final.def $build/6_final_tracks.rpt
 check_antennas -report_file $build/6_final_antennas.rpt
 
-# extracted timing at both corners
-# The constraints are read again on the extracted wires, so that the port budgets count from the register that
-# sign-off picks, and the wires once more for the port loads.
+# the router's own extraction, for the hand-off set; the timing reports read sign-off's (report.tcl)
 extract_wires $build/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/6_final.spef
-}
-read_layout_constraints
-foreach corner $corners {
-    read_spef -corner $corner $build/6_final.spef
-}
-report_stage 6_final
-set report $build/6_final.rpt
-report_clock_skew >> $report
-report_slice_clocks $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_checks -path_delay min -group_path_count 10 -format end >> $report
-report_checks -path_delay min -fields {slew cap} -digits 1 >> $report
-
-# functional timing
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-report_stage 6_final_func
-report_worst_slack -min >> $build/6_final_func.rpt
-report_tns -min >> $build/6_final_func.rpt

@@ -105,11 +105,24 @@ top-route: top-cts
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/route.tcl)
 
 # the routed top extracted as sign-off extracts it, for the ECO stage
+# A grade with two ECO rounds extracts the first round's result afresh and repairs what its cells and wires took.
+TOP_ECO_ROUNDS  := $(shell sed -n 's/^set eco_rounds \([12]\)$$/\1/p' $(GRADE_SETTINGS))
+ifeq ($(TOP_ECO_ROUNDS),)
+$(error $(GRADE_SETTINGS) sets no eco_rounds of 1 or 2)
+endif
+TOP_ECO_LAST    := $(if $(filter 2,$(TOP_ECO_ROUNDS)),5_eco2,5_eco)
+TOP_ECO_STAMP   := $(if $(filter 2,$(TOP_ECO_ROUNDS)),eco2,eco)
 top-eco: top-route
 	@flow/stage.sh route_rc $(TOP) $(TOP)/5_route_rc.spef $(TOP)/route.stamp flow/lib/extract.tcl flow/lib/platform.tcl $(USED_VIEWS)/ncg_slice.lef -- \
 		env MACROS= BLOCK_LEFS=$(USED_VIEWS)/ncg_slice.lef DEF=$(TOP)/5_route.def SPEF=$(TOP)/5_route_rc.spef openroad -no_init -exit flow/lib/extract.tcl
 	@flow/stage.sh eco $(TOP) $(TOP)/5_eco.odb $(TOP)/route_rc.stamp flow/ncg/eco.tcl $(BACKEND_FILES) -- \
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/eco.tcl)
+ifeq ($(TOP_ECO_LAST),5_eco2)
+	@flow/stage.sh eco_rc $(TOP) $(TOP)/5_eco_rc.spef $(TOP)/eco.stamp flow/lib/extract.tcl flow/lib/platform.tcl $(USED_VIEWS)/ncg_slice.lef -- \
+		env MACROS= BLOCK_LEFS=$(USED_VIEWS)/ncg_slice.lef DEF=$(TOP)/5_eco.def SPEF=$(TOP)/5_eco_rc.spef openroad -no_init -exit flow/lib/extract.tcl
+	@flow/stage.sh eco2 $(TOP) $(TOP)/5_eco2.odb $(TOP)/eco_rc.stamp flow/ncg/eco.tcl $(BACKEND_FILES) -- \
+		env ROUND=2 VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/eco.tcl)
+endif
 
 # The stream reads the LEFs by paths from the DEF's folder, or it drops their vias with a warning only. The
 # slices come from the routed slice's GDS, or stay empty abstracts while the top runs on the placed views.
@@ -121,8 +134,12 @@ TOP_GDS         := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asa
 TOP_EMPTY       := $(if $(SLICE_LAYOUT),fakeram.*,ncg_slice)
 
 top-final: top-eco
-	@flow/stage.sh final $(TOP) $(TOP_FINAL).def $(TOP)/eco.stamp flow/ncg/finish.tcl $(BACKEND_FILES) -- \
-		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/finish.tcl)
+	@flow/stage.sh final $(TOP) $(TOP_FINAL).def $(TOP)/$(TOP_ECO_STAMP).stamp flow/ncg/finish.tcl $(BACKEND_FILES) -- \
+		env VIEWS=$(USED_VIEWS) ECO_STAGE=$(TOP_ECO_LAST) $(call layout,$(TOP),flow/ncg/finish.tcl)
+	@flow/stage.sh final_rc $(TOP) $(TOP_FINAL)_rc.spef $(TOP)/final.stamp flow/lib/extract.tcl flow/lib/platform.tcl $(USED_VIEWS)/ncg_slice.lef -- \
+		env MACROS= BLOCK_LEFS=$(USED_VIEWS)/ncg_slice.lef DEF=$(TOP_FINAL).def SPEF=$(TOP_FINAL)_rc.spef openroad -no_init -exit flow/lib/extract.tcl
+	@flow/stage.sh report $(TOP) $(TOP)/6_final_func.rpt $(TOP)/final_rc.stamp flow/ncg/report.tcl $(BACKEND_FILES) -- \
+		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/report.tcl)
 	@flow/stage.sh gds $(TOP) $(TOP_FINAL).gds $(TOP)/final.stamp $(TOP_FINAL).def $(TOP_GDS) -- \
 		sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 			--output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \

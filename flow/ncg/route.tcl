@@ -69,7 +69,9 @@ global_route -start_incremental
 repair_design
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
+class_margins on
 repair_timing -setup -setup_margin [margin top route setup] -skip_buffer_removal {*}$hold_repair_options
+class_margins off
 repair_timing -hold -hold_margin [margin top route hold] -max_buffer_percent 30 {*}$hold_repair_options
 set_dont_use $delay_cells
 detailed_placement

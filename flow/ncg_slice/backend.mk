@@ -26,6 +26,10 @@ slice-eco: slice-route
 slice-final: slice-eco
 	@flow/stage.sh final $(SLICE) $(SLICE_FINAL).def $(SLICE)/eco.stamp flow/ncg_slice/finish.tcl $(SLICE_FLOW) $(SLICE_SDC) -- \
 		$(call layout,$(SLICE),flow/ncg_slice/finish.tcl)
+	@flow/stage.sh final_rc $(SLICE) $(SLICE_FINAL)_rc.spef $(SLICE)/final.stamp flow/lib/extract.tcl flow/lib/platform.tcl -- \
+		env MACROS="$(MACROS)" BLOCK_LEFS= DEF=$(SLICE_FINAL).def SPEF=$(SLICE_FINAL)_rc.spef openroad -no_init -exit flow/lib/extract.tcl
+	@flow/stage.sh report $(SLICE) $(SLICE)/6_final_func.rpt $(SLICE)/final_rc.stamp flow/ncg_slice/report.tcl $(SLICE_FLOW) $(SLICE_SDC) -- \
+		$(call layout,$(SLICE),flow/ncg_slice/report.tcl)
 	@flow/stage.sh gds $(SLICE) $(SLICE_FINAL).gds $(SLICE)/final.stamp $(SLICE_FINAL).def -- \
 		sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 			--output $(SLICE)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE) && \
@@ -40,8 +44,6 @@ slice-final-image: slice-final
 
 # views, one session for each corner, from the routed slice and its wires extracted as sign-off extracts them
 slice-views: slice-final
-	@flow/stage.sh final_rc $(SLICE) $(SLICE_FINAL)_rc.spef $(SLICE)/final.stamp flow/lib/extract.tcl flow/lib/platform.tcl -- \
-		env MACROS="$(MACROS)" BLOCK_LEFS= DEF=$(SLICE_FINAL).def SPEF=$(SLICE_FINAL)_rc.spef openroad -no_init -exit flow/lib/extract.tcl
 	@for corner in SS TT FF; do \
 		flow/stage.sh final_view_$$corner $(SLICE) $(SLICE_VIEWS_DIR)/ncg_slice_$$corner.lib $(SLICE)/final_rc.stamp $(SLICE_SDC) flow/lib/abstract.tcl flow/lib/platform.tcl -- \
 			env BLOCK=ncg_slice VIEWS=$(SLICE_VIEWS_DIR) CORNER=$$corner MACROS="$(MACROS)" DB=$(SLICE_FINAL).odb \

@@ -15,26 +15,5 @@ check_placement
 save_stage 6_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
 
-# extracted timing at both corners
-# The constraints are read again on the extracted wires, so that the port budgets count from the register that
-# sign-off picks, and the wires once more for the port loads.
+# the router's own extraction, for the hand-off set; the timing reports read sign-off's (report.tcl)
 extract_wires $build/6_final.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/6_final.spef
-}
-read_constraints $constraints
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/6_final.spef
-}
-report_stage 6_final
-set report $build/6_final.rpt
-report_clock_skew >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_checks -path_delay min -scenes FF -group_path_count 10 -format end >> $report
-report_checks -path_delay min -scenes SS -group_path_count 10 -format end >> $report
-report_checks -path_delay min -scenes FF -fields {slew cap} -digits 1 >> $report
-
-# functional timing
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-report_stage 6_final_func
