@@ -12,7 +12,14 @@ CHECK_TOP_RUN   ?= $(TOP_RUN)
 CHECK_SLICE_NETLIST := $(firstword $(wildcard $(SLICE)/6_final.v) $(SLICE)/4_place.v)
 CHECK_TOP_NETLIST   := $(firstword $(wildcard $(CHECK_TOP)/6_final.v) $(TOP)/4_place.v)
 
-.PHONY: check-vt check-feedthrough check-scan check-flat check-flat-estimate check-ir own-checks own-checks-bad
+.PHONY: check-vt check-feedthrough check-scan check-flat check-flat-estimate check-ir check-top-cells own-checks own-checks-bad
+
+# the top's own placed cells against the grade's planned size
+TOP_PLANNED_CELLS := $(shell sed -n 's/^set top_planned_cells \([0-9]*\)$$/\1/p' $(GRADE_SETTINGS))
+
+check-top-cells:
+	@[ -n "$(TOP_PLANNED_CELLS)" ] || { echo "FAIL top cells: $(GRADE_SETTINGS) sets no top_planned_cells"; exit 1; }
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/top_cells.py $(CHECK_TOP)/6_final.def --planned $(TOP_PLANNED_CELLS)
 
 check-vt:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py --slice $(SLICE)/6_final.v $(SLICE)/4_place.v --top $(CHECK_TOP)/6_final.v $(TOP)/4_place.v
@@ -104,6 +111,7 @@ own-checks-bad:
 		openroad -no_init -exit flow/ncg_slice/check_floorplan.tcl,^FAIL spares)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py ir $(BAD)/ir --top 1.2 --at-slices 1.6 --slice 0.9
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
+	@$(call must_fail,top_cells,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/top_cells.py $(CHECK_TOP)/6_final.def --planned 1000,^FAIL top cells)
 
 # drop maps of each level's last sign-off run, at the workload's own power
 IR_MAP_RUNS ?= ncg_slice$(GRADE_SUFFIX) ncg$(GRADE_SUFFIX)

@@ -15,7 +15,7 @@ grade-source:
 # the own checks on the grade's layouts and sign-off runs, with the grade's design description
 grade-own-checks:
 	@$(MAKE) --no-print-directory own-checks CHECKS=build/checks$(GRADE_SUFFIX) FOUR_STATE=build/checks$(GRADE_SUFFIX)/four_state \
-		FOUR_STATE_DESIGN=$(SOURCE)design.json
+		FOUR_STATE_DESIGN=$(SOURCE)design.json OWN_CHECKS="check-vt check-feedthrough check-scan check-flat check-ir check-top-cells four-state"
 
 # the 1.1 GHz grade from the sources to GDS, both levels signed off, their IR maps and the own checks
 signoff-1100:

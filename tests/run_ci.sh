@@ -32,6 +32,11 @@ step slice_equivalence make slice-equiv
 step slice_early make slice-early
 step top_early make top-early
 step four_state make four-state
+step grade_source make GRADE=1100 grade-source
+step grade_slice_design signoff run signoff/ncg_slice_1100.toml --only lock,design --out build/ci/grade-slice-design-run
+step grade_top_design signoff run signoff/ncg_1100.toml --only lock,design --out build/ci/grade-top-design-run
+step grade_slice_early make GRADE=1100 slice-early
+step grade_top_early make GRADE=1100 top-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed:$failures"; exit 1; }
