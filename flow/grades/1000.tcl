@@ -4,6 +4,9 @@ set grade_suffix ""
 # The slice's outline follows its synthesized area at the planned utilization.
 set slice_outline {}
 
+# each memory's clock buffer stands at the memory's clock pin
+set memory_clock_insets {}
+
 # Setup and hold margins of each repair step, in ps. Setup is repaired with room above the hold margin, so
 # that the hold cells that follow find the setup slack that they take.
 set slice_margins {

@@ -5,6 +5,11 @@ set grade_suffix _1100
 # fixed, so that a larger netlist changes the utilization and not the die, the top's floorplan or its grid.
 set slice_outline {560 1400}
 
+# The value banks' clock buffers stand 6 um in from the banks' clock pins, toward the middle. At the pins they
+# land in the top row beside the banks' halos, 6 to 8 um from the nearest strap stack, and the slice's static
+# drop on VSS read 0.818% there on the first clean build, against 0.8%.
+set memory_clock_insets {value_bank* 6.0}
+
 # Setup and hold margins of each repair step, in ps.
 # On the 0.909 ns trial the top's hold passes took at most 0.4 ps of setup from any class but the request
 # inputs, so the top's steps repair setup to 30 ps, the +10 ps target with room for the routes and sign-off's

@@ -82,6 +82,14 @@ foreach pin $memory_clocks {
     set parent [[$driver findITerm A] getNet]
     $pin connect $parent
     set name [[$pin getInst] getName]
+
+    # the grade's inset moves the buffer from the pin toward the middle of the core
+    foreach {pattern inset} $memory_clock_insets {
+        if {![string match $pattern $name]} continue
+        set inset [expr {round($inset * [$design getDbUnitsPerMicron])}]
+        set middle [expr {([[$design getCoreArea] xMin] + [[$design getCoreArea] xMax]) / 2}]
+        set x [expr {$x < $middle ? $x + $inset : $x - $inset}]
+    }
     insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [list $name/clk] \
         -location [list [um $x] [um $y]] -buffer_name memory_clock -net_name memory_clock
     puts [format "memory clock: %s behind %s, %.1f um from its nearest flop" $name [$driver getName] [um $best_gap]]
