@@ -175,11 +175,12 @@ handoff_copy = \
 # standalone constraints of each mode, and their check from an empty folder: level, memories, blocks inside
 handoff_sdc = \
 	for mode in $(HANDOFF_MODES); do \
+		sdc=constraints/$(1)_$$mode.sdc; [ $$mode = func ] && sdc=constraints/$(1)$(GRADE_SUFFIX)_func.sdc; \
 		flow/stage.sh sdc_$$mode $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc $(call level_dir,$(1))/6_final.v $(call level_run,$(1))/parasitics/SS.spef \
-			$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) constraints/$(1)_$$mode.sdc constraints/ocv.sdc \
+			$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS_DIR)/ncg_slice_$(corner).lib) $$sdc constraints/$(1)_func_common.sdc constraints/ocv.sdc \
 			$(foreach library,$(HANDOFF_KIT_SEQ),$(HANDOFF_LIBERTY)/$(notdir $(library))) \
 			flow/ncg/handoff_sdc.tcl flow/ncg/handoff_endpoints.tcl flow/lib/platform.tcl -- \
-			env BLOCK=$(1) MODE=$$mode MACROS="$(2)" BLOCKS="$(3)" NETLIST=$(call level_dir,$(1))/6_final.v SPEF=$(call level_run,$(1))/parasitics/SS.spef \
+			env BLOCK=$(1) MODE=$$mode SDC=$$sdc MACROS="$(2)" BLOCKS="$(3)" NETLIST=$(call level_dir,$(1))/6_final.v SPEF=$(call level_run,$(1))/parasitics/SS.spef \
 			LIBERTY=$(HANDOFF_LIBERTY) OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc LATENCY=$(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv \
 			$(HANDOFF_STA) flow/ncg/handoff_sdc.tcl || exit 1; \
 		cp $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc $(HANDOFF_WORK)/$(1)/$(1)_$${mode}_latency.tsv $(HANDOFF)/$(1)/ || exit 1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, again after the interface was written, a third time when the power grid changed, and a fourth time before releases 1.1 and 1.2. Release 1.0 was also read as a hand-off, and its findings are listed with the fourth review. Each finding below is a failing case worked through the plan, the fix that the plan of record or the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=levels`` and so on).
+The plan was reviewed against the requirements before design work, again after the interface was written, a third time when the power grid changed, a fourth time before releases 1.1 and 1.2, and a fifth time before release 1.3, the speed grade at 1.1 GHz. Release 1.0 was also read as a hand-off, and its findings are listed with the fourth review, and release 1.2 was read before release 1.3. Each finding below is a failing case worked through the plan, the fix that the plan of record or the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=levels`` and so on).
 
 First review
 ------------
@@ -256,3 +256,76 @@ Hand-off reading of release 1.0
      - low
      - The README names each release by its commit, and its table keeps release 1.0's row with its record failure.
      - The README's release table.
+
+Fifth review: speed grade at 1.1 GHz
+------------------------------------
+
+The plan of the 1.1 GHz grade was reviewed against the requirements, the project as released in 1.2 and the grade's limits and testbench, for steps that the tools or sign-off refuse at 0.909 ns and for budgets that do not add up there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The 1.0 GHz flow repairs setup to 80 ps so that the hold cells that follow find the slack that they take. A grade target set from the reference register's 0.9 ps of pick leaves the hold pass no room on the ``req_*`` ends, which start at -11.3 ps at 0.909 ns, so setup goes below zero or hold stays under its margin.
+     - high
+     - Margins per class from what the hold pass takes on a 0.909 ns trial, as the grade's settings: setup 30 ps after routing, 80 ps at the request inputs' capture registers. A second ECO round times the first round's result on a fresh extraction and repairs what its hold cells took. The final stage reports on the extraction of the ECO stage.
+     - runs/grade_1100.rst: the hold passes' take by class on grade-trial-2, the trials, and grade-top-signoff-1's setup and hold on the ``req_*`` ends (setup +92.2 ps, hold +13.1 ps).
+   * - SG-2
+     - The slice's die follows its synthesized area at 53% in steps of eight rows, so 50 um2 more cells at 0.909 ns take the next step (76.68 x 153.36 um, over the locked 11,730 um2) and move the top's die, grid, stacks and pins.
+     - high
+     - The grade's slice outline is fixed at release 1.1's 75.60 x 151.20 um (560 rows, 1,400 sites), and its starting utilization is reported against 53%.
+     - The die-area goals of both grade levels in grade-slice-signoff-1 and grade-top-signoff-1, and the slice's floorplan check (53.3% at the start).
+   * - SG-3
+     - Sign-off adds the design description's first clock period to every bench run. With the 1.0 ns descriptions the workload runs 10% slower than the 0.909 ns constraints and the power check fails, and a plusarg of 0.909 fails the bench's clock check.
+     - medium
+     - The grade has its own design descriptions, written with its copy of the RTL, whose ``clk`` period comes from the grade's constraints, and no plusarg.
+     - The bench, power and levels checks of grade-slice-signoff-1 and grade-top-signoff-1, and the design checks of both grade configurations in CI.
+   * - SG-4
+     - A listed class leaves the top OPEN, the hand-off's power step stops on a run that is not PASS, and ``--release`` fails on any open row, so the grade could end without a hand-off set.
+     - medium
+     - With a listed miss, the hand-off set is built from the best routed database on a run OPEN on exactly the listed rows, and the set and the README say that the grade is not signed off.
+     - No miss remained, so the set was built from the signed-off runs (handoff-1100-1).
+   * - SG-5
+     - The top placed 25,674 cells of its own at 1.0 GHz, 326 under its planned 26,000, about 6% of what setup repair added, so the rule trips on the first 0.909 ns layout.
+     - low
+     - The grade's planned size of the top is set by class from its first trial (25,739 cells), with 10% more on the repair classes, at 27,000, and stated in the specification. The ceiling on synthesized cells stays.
+     - ``make check-top-cells`` in the grade's own checks (24,913 of 27,000 in make-signoff-1100-2), which fails on a planned size of 1,000 (``make own-checks-bad``).
+   * - SG-6
+     - Sign-off refuses a run when both tb/pending and signoff/pending exist. The budgets left inside omitted uncertainty and clock OCV. The summed-drop and flat checks name the 1.0 GHz slice's run.
+     - low
+     - One list, signoff/pending. The budgets are restated (about 387, 437, 337 and 487 ps). The grade's own checks read the grade's slice run.
+     - The grade's own checks in make-signoff-1100-2, which read build/signoff/ncg_slice_1100.
+
+Reading of release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The slice's static drop fell from 0.750% (VSS, slice-signoff-6) to 0.447% and 0.378% (slice-signoff-9) with the same grid, feed points and power, and no record said why. Lost current would make the later figures wrong.
+     - medium
+     - Traced: no current was lost. Release 1.0's worst points were the value banks' clock buffers, in the top row 6 to 8 um from a strap stack, and release 1.1's setup repair moved both about 3.3 um toward the stacks. The 1.1 GHz grade places them 6 um in from the pins, since its first clean build read 0.818% there.
+     - runs/slice_ir_trace.rst (slice-ir-trace-1 to -7), and the slice's IR check in grade-slice-signoff-1.
+   * - R2-2
+     - drc judges a draw of windows, and whether the draw held revision 2's changed region was not known.
+     - medium
+     - The windows of the change were mapped on rev2-signoff-2's run: 10 of its 19 were judged, and the window of cluster 3's seven spare cells was not. On the grade's top a second draw ran besides the default one.
+     - runs/rev2_eco.rst ("Windows that drc judged"), and grade-top-drc-2 (``--only drc --seed 2``).
+   * - R2-3
+     - The range mapper's step-counter mutant survives, and the RTL's assertion of the nine-cycle bound counts with the same counter.
+     - low
+     - None in release 1.3, whose testbench is release 1.2's. The mutant stays a known weakness.
+     - runs/bench_and_mutants.rst and the README's open items.

@@ -5,6 +5,8 @@ The engine is delivered as one hardened top ``ncg`` of 377.136 x 352.080 um that
 
 Release 1.2 delivers revision 2 of the register map (doc/interface.rst). Its top differs from release 1.1's in metal alone: 8 spare cells near the register port are wired and 20 nets are routed again on M1 to M7, with every cell, the fill, the pins, the outline, the clock tree and the grid's top layers as they were (runs/rev2_eco.rst). The slice is the same in both releases. Revision 2's figures equal release 1.1's to the 0.1 ps and 0.01 mW (sign-off run rev2-signoff-1 of the clean-checkout run make-signoff-3 at commit 55b0eda, and rev2-signoff-2 of make-signoff-4 at def2697), so the tables below serve both revisions. ``make handoff-rev2`` builds revision 2's set into ``build/handoff_rev2`` in the layout below, and ``make handoff`` builds revision 1's.
 
+Release 1.3 delivers a second speed grade, the same engine with ``clk`` at 1.1 GHz, whose differences are listed under Speed grades.
+
 Views
 -----
 
@@ -308,6 +310,41 @@ The committed constraints in ``constraints/`` count port delays from the built c
      - 7,098
 
 The slice's shift file read with the kit's own library times 1,256 of its 7,098 ends, and the check fails on it, as it does on the broken copy. Sign-off counts 29,047 timed endpoints on the top, which is its setup ends of the two modes (14,524 and 14,523), so the hand-off check and sign-off agree end for end. The 37 ends of the top's func file with setup but no hold are the 32 ``reg_rdata`` outputs and the first stages of five synchronizers, whose hold the constraints leave out with a written reason.
+
+Speed grades
+------------
+
+Release 1.3 adds a 1.1 GHz grade of release 1.2's engine (the specification's "Speed grade at 1.1 GHz"). Its register map is revision 2's, and its outline, pins, pin order, bumps, grid, feed-through tracks and scan ports are the 1.0 GHz grade's, so either grade drops into the same place on the chip. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz (releases 1.1 and 1.2)
+     - 1.1 GHz (release 1.3)
+   * - ``clk`` in ``func``
+     - 1.0 ns
+     - 0.909 ns
+   * - Port budgets in ``func``
+     - page 450, request 400, output 500, feed-through 350 ps
+     - the same absolute figures, so the chip's side keeps its time and the engine's side has 91 ps less
+   * - ``reg_clk``, ``shift``
+     - 10 ns
+     - 10 ns
+   * - Netlist, timing views, SPEF, chains
+     - their own
+     - their own: both levels were synthesized and laid out afresh, so cell names, chain order and the views differ
+   * - Power at the workload
+     - 170.1 mW, the slice 19.15 mW (top-signoff-9)
+     - 186.1 mW, the slice 20.96 mW (grade-top-signoff-1)
+   * - Static drop at the workload
+     - top 0.76% and 0.69%, slice 0.45% and 0.38% (VDD and VSS)
+     - top 0.76% and 0.77%, slice 0.44% and 0.45%
+   * - Hand-off set
+     - ``make handoff-rev2`` (build/handoff_rev2)
+     - ``make handoff-1100`` (build/handoff_1100)
+
+The two engines' ``clk`` pins of a feed-through pair must still be fed with the same insertion delay, and at 0.909 ns the tree skew between them takes from the same 350 ps budget. The grade's hand-off set has the layout of the 1.0 GHz set, with the same checks: SDC endpoint counts against sign-off's, the slice's model against its arcs on sign-off's extraction, chains, pins, coupling figures and IR maps. The tables of this note give the 1.0 GHz figures unless a row names the grade.
 
 What was not checked
 --------------------

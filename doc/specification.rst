@@ -1,7 +1,7 @@
 Tegu-NCG specification
 ======================
 
-The nested-column gather engine (NCG) is one block of a data-lake query accelerator, which carries four engines, one per memory channel. It turns row-ID range requests into row-ordered nested records for up to eight columns. A page of each column is loaded from the decompressor into one of eight slices, and a request for a row range returns, for every column that it names, the header, list offsets, validity bits and values of those rows. The block is built in ASAP7 for 1.0 GHz. Ports, encodings and outcomes are given in the Tegu-NCG interface document, and integration in the Tegu-NCG integration notes.
+The nested-column gather engine (NCG) is one block of a data-lake query accelerator, which carries four engines, one per memory channel. It turns row-ID range requests into row-ordered nested records for up to eight columns. A page of each column is loaded from the decompressor into one of eight slices, and a request for a row range returns, for every column that it names, the header, list offsets, validity bits and values of those rows. The block is built in ASAP7 for 1.0 GHz, and in a second speed grade for 1.1 GHz (Speed grade at 1.1 GHz). Ports, encodings and outcomes are given in the Tegu-NCG interface document, and integration in the Tegu-NCG integration notes.
 
 Levels
 ------
@@ -248,3 +248,73 @@ Sizing parameter
 ----------------
 
 ``LEVEL_LANES``, the level entries decoded per cycle, moves the slice's size most. It is planned at 8, and 4 to 16 are accepted after trial synthesis. Slice throughput scales with it up to 8.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The engine has a second speed grade with ``clk`` at 0.909 ns (1.1 GHz) in ``func``. Its function is release 1.2's: the RTL with register map revision 2 applied, as ``make`` applies it for revision 2. The grade is synthesized and laid out afresh from that copy, so the revision is part of its netlist and the grade has no metal change of its own. Corners, OCV, uncertainties, limits, floorplan, ``reg_clk`` and ``shift`` are those of the 1.0 GHz grade, which stays as released and is built from the same scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` period in ``func``
+     - 1.0 ns
+     - 0.909 ns
+   * - Configurations
+     - ``ncg_slice``, ``ncg``, ``ncg_rev2``
+     - ``ncg_slice_1100``, ``ncg_1100``
+   * - Build folders
+     - build/ncg_slice, build/ncg, build/ncg_rev2
+     - build/ncg_slice_1100, build/ncg_1100
+   * - ``func`` constraints
+     - ``ncg_slice_func.sdc``, ``ncg_func.sdc``
+     - ``ncg_slice_1100_func.sdc``, ``ncg_1100_func.sdc``
+   * - Layout settings
+     - ``flow/grades/1000.tcl``
+     - ``flow/grades/1100.tcl``
+   * - Slice outline
+     - from the synthesized area at 53%
+     - fixed at 75.60 x 151.20 um (560 rows, 1,400 sites)
+   * - Value banks' clock buffers
+     - at the banks' clock pins
+     - 6 um in from the pins, toward the middle
+   * - Top's setup repair after routing
+     - 80 ps
+     - 30 ps, and 80 ps at the request inputs' capture registers
+   * - ECO rounds at the top
+     - one
+     - two
+   * - Top's own placed cells, planned
+     - 26,000
+     - 27,000
+
+Each grade's ``func`` file sets the ``clk`` period in one line and sources a file of both grades, which derives every figure that depends on the period: the clock, the test budgets, the reset bound and the crossing bounds. The grade's design descriptions are written with its copy of the RTL and take the period from that line, so the testbench, gate simulation and the workload that gives power all run at 0.909 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets keep their absolute figures (page 450, request 400, output 500 and feed-through 350 ps), because the neighbours' logic does not shrink with this block's clock. After 30 ps of uncertainty and about 42 ps of clock OCV on paths with no common clock, about 387, 437, 337 and 487 ps remain for the logic inside.
+
+A slice port is registered at both ends, and each end register takes about 200 ps, which leaves 509 ps between them at 0.909 ns. The top's side of that path is its wire of up to 200 um, the same in both grades, so it keeps 200 ps. The slice's inputs and outputs then keep delays of 400 ps, as at 1.0 GHz, and the slice's own side of the path shrinks from 400 to 309 ps.
+
+Floorplan and size
+~~~~~~~~~~~~~~~~~~
+
+The slice's outline, the top's outline, bands, slice positions, macro places, pins, grid, stack positions, feed-through tracks and spare plan are release 1.1's. The grade's slice is not sized from its area: 50 um2 more cells would take the next step of eight rows and grow the top. At 0.909 ns synthesis gives the slice 1,532.3 um2 of cells, so it starts at 53.3% utilization against the planned 53%.
+
+The top's planned size of its own placed cells comes from its first 0.909 ns trial (grade-trial-1), which placed 25,739: 12,861 from synthesis, 484 spare cells, 2,194 port buffers, 535 clock cells, 331 for slew and load, 5,538 from setup repair and 3,796 for hold. The repair classes (10,200 cells) get 10% more, and the sum is rounded up to 27,000. The ceiling on synthesized cells stays at 1.5 times 26,000.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+At 1.0 GHz the top repairs setup to 80 ps after routing, so that the hold cells that follow find the slack that they take. On the 0.909 ns trials the hold passes left the worst setup of every class of path but one as it was, and the fresh extraction between the ECO rounds moved it by at most 0.4 ps, so the grade repairs setup to 30 ps, the +10 ps target with room for detailed routing and for sign-off's extraction. The exception is the request inputs. Their port nets feed both the dispatcher's entry registers whose setup is tight and those whose hold is, so a hold cell on such a net delays both. On grade-trial-2 the second ECO round's hold pass took 30.3 ps of their setup (from +54.2 to +23.9 ps). Their capture registers are repaired with 50 ps more setup uncertainty than the constraints give, in the repair steps alone, which aims them at 80 ps. A second ECO round times the first round's result on a fresh extraction, because the first round's hold cells and their wires are not extracted in its own session, and repairs hold to 10 ps and setup to 20 ps. The slice keeps its 1.0 GHz margins (100 and 90 ps), which it meets at 0.909 ns with setup at about +124 ps.
+
+Power
+~~~~~
+
+Power at the workload rises with the clock by about 10%, so the drop rises too, against the same shares of 1.6% (top) and 0.8% (slice). The summed drop is judged at 1.25 times the grade's own workload power.
+
+Each memory's clock buffer is placed at the memory's clock pin. The value banks' pins lie at the top edge, and their buffers then stand in the top row beside the banks' halos, 6 to 8 um along the rails from the nearest strap stack. Each draws about 22 uA, the most of any cell there, and the slice's drop peaks at them (runs/slice_ir_trace.rst). In the 1.1 GHz grade the slice's VSS drop reached 0.818% there, so the grade places these two buffers 6 um in from the pins, toward the middle of the slice.

@@ -37,4 +37,6 @@ The slice's configuration first ran the workload alone, and its mutant check cau
 
 The second, ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 where the step counter is updated), holds the walk at step 0 for one more cycle after each command. Step 0 reads nothing and writes nothing, and every later step uses values captured at the take or held by the ordering rules, so the only effect is one cycle more per command, which no port behaviour of the interface fixes. A copy with that mutant passes all twelve runs with every beat right and the cycle counts moved. Note that the RTL's assertion of the nine-cycle bound counts with that same step counter, so it would not notice this mutant either.
 
+The 1.1 GHz grade runs release 1.2's testbench unchanged, so this mutant is a known weakness of both grades and the bench has no test that kills it.
+
 After the new test, the slice's mutant check (``--only bench,mutants``) caught 30 of 30 over all modules and 19 of 20 in control logic, the survivor being the step counter above.

@@ -1,3 +1,8 @@
+Release 1.3
+===========
+
+Release 1.3 is the 1.1 GHz grade of release 1.2's engine (runs/grade_1100.rst). Make-signoff-1100-2 ran ``make signoff-1100`` in a fresh clone of e9938a8 with an empty build folder, at four layout threads and ``SIGNOFF_CORES=8``, from 17:22 to 19:11, and ended with exit 0. It built both levels from the sources to GDS, signed off the slice (grade-slice-signoff-1, 28 checks) and the top (grade-top-signoff-1, 29 checks) with ``--record``, drew the IR maps and ran the grade's own checks, all seven passing. runs/grade_1100.rst gives the excerpts and figures. Both levels' figures went into runs/signoff.csv as the run wrote them, under ``ncg_slice_1100`` and ``ncg_1100``, in the commit that follows e9938a8, which changes records, documents and the hand-off's constraint step, and no input of a layout stage.
+
 Release 1.2
 ===========
 

@@ -142,6 +142,13 @@ Equivalence proved the changed netlist equal to the synthesis of the patched RTL
 
 The own checks passed on the changed top in make-signoff-3 (``make rev2-own-checks``, 7 of 7): the scan chains shift with the spare flop in use, flat timing across the hierarchy has setup +79.6 ps and hold +10.1 ps in both modes, the summed drop is 0.95% (VDD) and 0.86% (VSS), and the spare count is 8 (runs/release.rst).
 
+Windows that drc judged
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc check runs its deck on a draw of the top's windows. Rev2-signoff-2 judged the default draw of 274 of 1,368 windows, on a grid of 38 columns and 36 rows of 9.925 x 9.780 um, with window (c, r) at (9.925 c, 9.780 r) um. The windows were located from the shapes of each window file of that run, since the run does not list them, and the change was mapped from the DEFs of release 1.1's top and revision 2's (the 8 spare cells and the wires of the 20 nets whose wiring differs). The change lies in 19 windows, in columns 17 to 21 and rows 0 to 5, and the draw judged 10 of them: (18, 0), (19, 0), (17, 1), (19, 1), (20, 1), (21, 1), (18, 2), (18, 3), (18, 4) and (18, 5). It did not judge (20, 0), (21, 0), (18, 1), (19, 2), (21, 2), (19, 3), (20, 3), (21, 3) and (19, 4). Window (19, 3) holds the seven spare cells of cluster 3 and 295 of the change's 989 new wire and via shapes, so the cells of cluster 3 and 401 of the new shapes were not judged by drc. The judged windows hold 588 of the new shapes and the AO32 of cluster 23.
+
+The check passed with no violation, because every marker of the run (370,298) belongs to the 16 rules that the kit's own cells also break, which sign-off counts apart and does not judge. 236 of them overlap the change in plan, 17 of those on the same layer as the changed metal (V5.M6.AUX.2 on the changed V5 vias, a rule that fires on V5 vias all over the die). Rev2-release-2 lists the same markers as rev2-signoff-2, so it judged the same draw. Release 1.1's own markers in these windows were not compared, and no further draw was run on revision 2's top.
+
 Working-build trials
 --------------------
 

@@ -876,3 +876,163 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - release.rst
+   * - rebuild-1000-1
+     - both
+     - ``make rev2-final`` in the working build after the grades came into the scripts (a24e89a): the slice's, the top's and revision 2's final DEFs equal make-signoff-4's byte for byte
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - grade-trial-1
+     - ncg
+     - the 1.1 GHz grade's first trial in the working build, both levels to GDS with the 1.0 GHz margins and one ECO round; sign-off's slack and electrical checks on the top
+     - +53.5
+     - 0
+     - +6.7
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - rebuild-1000-2
+     - both
+     - ``make rev2-final`` after the ECO rounds' slack tables and the final stage's report stage came in: the same three DEFs
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - grade-trial-2
+     - ncg
+     - the grade with a second ECO round on a fresh extraction; slack and electrical on the top; the hold passes' take by class
+     - +23.1
+     - 0
+     - +9.9
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - grade-trial-3
+     - ncg
+     - the grade with setup repaired to 30 ps after routing and the request inputs' capture registers to 80 ps; slack and electrical on the top
+     - +63.8
+     - 0
+     - +10.1
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - rebuild-1000-3
+     - both
+     - ``make rev2-final`` with the class margins in the scripts (728c949): the same three DEFs
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - make-signoff-1100-1
+     - both
+     - ``make signoff-1100`` in a clean clone of 70ca381: the slice's sign-off FAIL on ir alone (0.818% on VSS at the value bank's clock buffer, 27 checks passed); stopped during the top's clock stage
+     - +124.1
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - 11,430.7 die
+     - grade_1100.rst
+   * - fix1-slice-ir
+     - ncg_slice
+     - the grade's slice with every memory's clock buffer 4 um in from its pin; power, IR and slack alone: VDD 0.680%, VSS 0.633%
+     - +123.0
+     - 0
+     - +10.2
+     - not read
+     - not run
+     - 11,430.7 die
+     - grade_1100.rst
+   * - fix2-slice-ir
+     - ncg_slice
+     - the grade's slice with the value banks' clock buffers 6 um in; power, IR and slack alone: VDD 0.439%, VSS 0.447%
+     - +113.1
+     - 0
+     - +10.0
+     - not read
+     - not run
+     - 11,430.7 die
+     - grade_1100.rst
+   * - grade-trial-4
+     - ncg
+     - the grade's top on fix2-slice-ir's slice; slack and electrical on the top; the same DEFs at both levels as make-signoff-1100-2's
+     - +37.8
+     - 0
+     - +10.0
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - rebuild-1000-4
+     - both
+     - ``make rev2-final`` on the scripts of e9938a8: the same three DEFs
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - grade_1100.rst
+   * - slice-ir-trace-1, -2
+     - ncg_slice
+     - sign-off's power and IR checks alone on release 1.0's slice rebuilt at 326b71e and on slice-signoff-11's layout: every current drawn in both, the value banks' clock buffers the difference
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 11,430.7 die
+     - slice_ir_trace.rst
+   * - slice-ir-trace-3 to -7
+     - ncg_slice
+     - the slice's clock stage again on release 1.0's and release 1.1's placements at setup margins of 10 and 100 ps, with the buffers' positions printed after each step
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 11,430.7 die
+     - slice_ir_trace.rst
+   * - make-signoff-1100-2
+     - both
+     - ``make signoff-1100`` in a clean clone of e9938a8 with an empty build folder, ``SIGNOFF_CORES=8``: both levels to GDS, both sign-offs PASS, the IR maps and the grade's own checks (7 of 7); exit 0 after 1 hour 49 minutes
+     - +37.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - grade_1100.rst
+   * - grade-slice-signoff-1
+     - ncg_slice
+     - sign-off of the 1.1 GHz slice in make-signoff-1100-2, with ``--record``: PASS, 28 checks; drop 0.439% (VDD) and 0.447% (VSS), 20.96 mW
+     - +113.1
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 11,430.7 die
+     - grade_1100.rst
+   * - grade-top-signoff-1
+     - ncg
+     - sign-off of the 1.1 GHz top in make-signoff-1100-2, ``-j 8``, with ``--record``: PASS, 29 checks, levels included; drop 0.763% (VDD) and 0.769% (VSS), 186.13 mW
+     - +37.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - grade_1100.rst

@@ -20,7 +20,7 @@ read_spef $::env(SPEF)
 
 # the committed constraints, with port delays counted from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/${block}_$mode.sdc
+read_sdc $::env(SDC)
 
 # Every port delay now names its reference register. The file keeps the session's units (ps and fF, as the
 # kit's Liberty states them), so set_units is written first for a reader that checks them.
