@@ -11,7 +11,7 @@ set slice_outline {560 1400}
 set memory_clock_insets {value_bank* 6.0}
 
 # Setup and hold margins of each repair step, in ps.
-# On the 0.909 ns trial the top's hold passes took at most 0.4 ps of setup from any class but the request
+# On the 0.909 ns trials the top's hold passes took no setup from the worst end of any class but the request
 # inputs, so the top's steps repair setup to 30 ps, the +10 ps target with room for the routes and sign-off's
 # extraction. The slice keeps its 1.0 GHz margins, which it meets at 0.909 ns.
 set slice_margins {

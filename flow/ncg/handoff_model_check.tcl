@@ -23,18 +23,30 @@ file mkdir $out
 # constraints without port drivers and port delays
 # Every port is timed from or to the edge at the clock port, with no delay of its own, so the arcs come out
 # as the model states them.
-set source [open $::env(SDC)]
+# The project's own sourced files are written in first, since each grade's file sources the shared one.
+proc sdc_lines {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set found {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+            lappend found {*}[sdc_lines $included]
+        } else {
+            lappend found [list $path $line]
+        }
+    }
+    return $found
+}
 set kept [open $out/${block}_arcs.sdc w]
-set number 0
-foreach line [split [read $source] \n] {
-    incr number
+foreach entry [sdc_lines $::env(SDC)] {
+    lassign $entry path line
     if {[regexp {^\s*(set_driving_cell|set_input_transition|set_input_delay|set_output_delay)\s} $line]} {
-        if {[string match {*\\} [string trimright $line]]} { fail "$::env(SDC) line $number goes on over several lines" }
+        if {[string match {*\\} [string trimright $line]]} { fail "$path: a line goes on over several lines: $line" }
         continue
     }
     puts $kept $line
 }
-close $source
 close $kept
 
 # ports of the block, from the netlist's module header
