@@ -106,7 +106,7 @@ own-checks-bad:
 		--slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_LIBERTY) --build $(BAD)/shift,^    chain 100 .* bits wrong)
 	@$(call must_fail,flat,$(call flat_timing,$(SLICE)/4_place.v,$(BAD)/missing.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,none,bad_),missing.v does not exist)
 	@$(call must_fail,flat_constraints,$(call flat_timing,$(SLICE)/6_final.v,$(TOP)/6_final.v,$(SLICE_RUN)/parasitics/$$corner.spef,$(TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,bad_constraints_,$(BAD)/missing/$$mode/$$corner.sdc),missing/func/SS.sdc does not exist)
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py move-cluster $(SLICE)/4_place.def $(BAD)/slice_moved_spares.def --cluster 5
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py move-cluster $(SLICE)/4_place.def $(BAD)/slice_moved_spares.def --cluster 3 4 5 6
 	@$(call must_fail,spares,env MACROS="$(MACROS)" DEF=$(BAD)/slice_moved_spares.def SYNTH_NETLIST=$(SLICE)/synth/synth.v \
 		openroad -no_init -exit flow/ncg_slice/check_floorplan.tcl,^FAIL spares)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py ir $(BAD)/ir --top 1.2 --at-slices 1.6 --slice 0.9

@@ -109,15 +109,16 @@ def ir_case(arguments):
 
 
 def move_cluster(arguments):
-    """one cluster of spare cells placed on top of another, so that the logic around it has none near"""
+    """clusters of spare cells placed on top of another, so that the logic around them has none near"""
     text = Path(arguments.source).read_text()
     place = re.compile(r"(- spare_(\d+)_\S+ \S+\s+\+ (?:FIXED|PLACED|FIRM) \( )(-?\d+) (-?\d+)( \))")
     spots = {int(match.group(2)): (match.group(3), match.group(4)) for match in place.finditer(text)}
-    if arguments.cluster not in spots or arguments.onto not in spots:
-        raise LookupError(f"the layout has no spare cluster {arguments.cluster} or {arguments.onto}")
+    for cluster in arguments.cluster + [arguments.onto]:
+        if cluster not in spots:
+            raise LookupError(f"the layout has no spare cluster {cluster}")
     x, y = spots[arguments.onto]
     moved, count = place.subn(lambda match: match.group(1) + f"{x} {y}" + match.group(5)
-                              if int(match.group(2)) == arguments.cluster else match.group(0), text)
+                              if int(match.group(2)) in arguments.cluster else match.group(0), text)
     Path(arguments.target).write_text(moved)
 
 
@@ -201,10 +202,10 @@ command.add_argument("--top", type=float, required=True, help="the top's worst d
 command.add_argument("--at-slices", type=float, required=True, help="the top's worst drop at a slice, percent")
 command.add_argument("--slice", type=float, required=True, help="the slice's worst drop, percent")
 command.set_defaults(run=ir_case)
-command = commands.add_parser("move-cluster", help="one spare cluster moved onto another")
+command = commands.add_parser("move-cluster", help="spare clusters moved onto another")
 command.add_argument("source")
 command.add_argument("target")
-command.add_argument("--cluster", type=int, required=True)
+command.add_argument("--cluster", type=int, nargs="+", required=True)
 command.add_argument("--onto", type=int, default=0)
 command.set_defaults(run=move_cluster)
 command = commands.add_parser("use-spare", help="an ECO layout wires one more spare inverter")
