@@ -290,7 +290,7 @@ The plan of the 1.1 GHz grade was reviewed against the requirements, the project
      - A listed class leaves the top OPEN, the hand-off's power step stops on a run that is not PASS, and ``--release`` fails on any open row, so the grade could end without a hand-off set.
      - medium
      - With a listed miss, the hand-off set is built from the best routed database on a run OPEN on exactly the listed rows, and the set and the README say that the grade is not signed off.
-     - No miss remained, so the set was built from the signed-off runs (handoff-1100-1).
+     - No miss remained, so the set was built from the signed-off runs of make-signoff-1100-2 (handoff-1100-2).
    * - SG-5
      - The top placed 25,674 cells of its own at 1.0 GHz, 326 under its planned 26,000, about 6% of what setup repair added, so the rule trips on the first 0.909 ns layout.
      - low

@@ -310,7 +310,7 @@ The top's planned size of its own placed cells comes from its first 0.909 ns tri
 Repair margins
 ~~~~~~~~~~~~~~
 
-At 1.0 GHz the top repairs setup to 80 ps after routing, so that the hold cells that follow find the slack that they take. On the 0.909 ns trials the hold passes left the worst setup of every class of path but one as it was, and the fresh extraction between the ECO rounds moved it by at most 0.4 ps, so the grade repairs setup to 30 ps, the +10 ps target with room for detailed routing and for sign-off's extraction. The exception is the request inputs. Their port nets feed both the dispatcher's entry registers whose setup is tight and those whose hold is, so a hold cell on such a net delays both. On grade-trial-2 the second ECO round's hold pass took 30.3 ps of their setup (from +54.2 to +23.9 ps). Their capture registers are repaired with 50 ps more setup uncertainty than the constraints give, in the repair steps alone, which aims them at 80 ps. A second ECO round times the first round's result on a fresh extraction, because the first round's hold cells and their wires are not extracted in its own session, and repairs hold to 10 ps and setup to 20 ps. The slice keeps its 1.0 GHz margins (100 and 90 ps), which it meets at 0.909 ns with setup at about +124 ps.
+At 1.0 GHz the top repairs setup to 80 ps after routing, so that the hold cells that follow find the slack that they take. On the 0.909 ns trials the hold passes left the worst setup of every class of path but one as it was, and the fresh extraction between the ECO rounds moved it by at most 0.4 ps, so the grade repairs setup to 30 ps, the +10 ps target with room for detailed routing and for sign-off's extraction. The exception is the request inputs. Their port nets feed both the dispatcher's entry registers whose setup is tight and those whose hold is, so a hold cell on such a net delays both. On grade-trial-2 the second ECO round's hold pass took 30.3 ps of their setup (from +54.2 to +23.9 ps). Their capture registers are repaired with 50 ps more setup uncertainty than the constraints give, in the repair steps alone, which aims them at 80 ps. A second ECO round times the first round's result on a fresh extraction, because the first round's hold cells and their wires are not extracted in its own session, and repairs hold to 10 ps and setup to 20 ps. The slice keeps its 1.0 GHz margins (100 and 90 ps), which it meets at 0.909 ns with setup at +113.1 ps at sign-off (grade-slice-signoff-1).
 
 Power
 ~~~~~

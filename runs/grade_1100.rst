@@ -250,4 +250,21 @@ Own checks
 
 The summed drop and flat timing read the grade's own slice run (build/signoff/ncg_slice_1100). The slice's scan chains hold 3,228 flops in 12 chains of at most 271, the top's own 5,342 in 21 chains of at most 273. The top's own cells by class are 12,924 from synthesis, 451 spare cells, 2,197 port buffers, 465 clock cells, 372 for slew and load, 4,875 from setup repair and 3,629 for hold. The spare clusters follow the placement: the slice has 12 (132 cells, every logic cell within 19.2 um of one, reach 20 um) and the top 41 (451 cells, within 39.1 um, reach 40 um).
 
+Each own check was seen to fail on an input made to fail it, on the grade's layouts and runs (``make GRADE=1100 own-checks-bad``, in a clone whose build folder was make-signoff-1100-2's). Its first run stopped at the spare check, which passed its failing input: that input moved one cluster of the slice onto another, and on the grade's slice, with 12 clusters, the rest still reached every logic cell. Since 6069347 it moves four, and the second run failed every check as it should::
+
+    FAIL spares: 132 spare cells in 12 clusters, every logic cell within 36.1 um of one (at most 20), ...
+    PASS spares: the check failed on its bad input
+    PASS ir: the check failed on its bad input
+    PASS top_cells: the check failed on its bad input
+
+The floorplan checks (``make GRADE=1100 slice-check`` and ``top-check``) passed on the working build, whose DEFs equal make-signoff-1100-2's: the slice starts at 53.3% of its fixed outline, its memories, keep-outs, pins, layers, chains and spares are in place, and the top's aspect, slice places, channels, pin sides, feed-through tracks, channel taps, layers and spares are as at 1.0 GHz.
+
 The final stage's feed-through report traced 1,054 of the 1,056 held stage wires, all on their bits' tracks. The other two are bit 99's. Setup repair put an inverter on the scan branch of the first stage's output, and the report's trace follows the first load of each net, so it left the feed-through there. Both wires were read in the DEF and run on M6 at y = 68.56 um, the height of ``ft_in_data[99]``'s pin, from stage to stage. The trace was not changed for this release.
+
+Not checked
+-----------
+
+* Each grade's func file sets the period and sources a file of both grades. The views' script (``flow/lib/abstract.tcl``) leaves ``set_driving_cell`` out of its copy line by line, so the line of the shared file reaches the views of both grades. The 1.0 GHz slice's views written so (rebuild-1000-1 to -4) equal release 1.2's byte for byte, so the layout tool's model writer does not count the driving cell, and the script was not mended in this release. The hand-off's model check had the same fault, which stopped its first run (handoff-1100-1) at FF, and it now writes the sourced files into its copy first.
+* drc judged the default draw of each level and one more draw of the top (grade-top-drc-2). The other windows were not run.
+* The class margin is a setup uncertainty on the request inputs' capture registers in the setup repairs alone. Sign-off and the reports time them with the constraints' 30 ps.
+* The range mapper's step-counter mutant survives here too, since the grade runs release 1.2's testbench unchanged (runs/bench_and_mutants.rst).

@@ -3,6 +3,55 @@ Release 1.3
 
 Release 1.3 is the 1.1 GHz grade of release 1.2's engine (runs/grade_1100.rst). Make-signoff-1100-2 ran ``make signoff-1100`` in a fresh clone of e9938a8 with an empty build folder, at four layout threads and ``SIGNOFF_CORES=8``, from 17:22 to 19:11, and ended with exit 0. It built both levels from the sources to GDS, signed off the slice (grade-slice-signoff-1, 28 checks) and the top (grade-top-signoff-1, 29 checks) with ``--record``, drew the IR maps and ran the grade's own checks, all seven passing. runs/grade_1100.rst gives the excerpts and figures. Both levels' figures went into runs/signoff.csv as the run wrote them, under ``ncg_slice_1100`` and ``ncg_1100``, in the commit that follows e9938a8, which changes records, documents and the hand-off's constraint step, and no input of a layout stage.
 
+Release runs
+------------
+
+The clone was brought to 6730a9d, the commit that records make-signoff-1100-2, and the release runs ran there on its layouts, each with its own ``--out``, one after the other. Grade-slice-release-1 ran from 19:16 to 19:31::
+
+    PASS  slack        36 of 36 items passed, 157 s
+    PASS  drc          3 of 3 items passed, 722 s
+    PASS  ir           2 of 2 items passed, 841 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Grade-top-release-1 ran after it, at ``-j 8`` as in make-signoff-1100-2, from 19:31 to 20:28::
+
+    PASS  slack        36 of 36 items passed, 712 s
+    PASS  ir           2 of 2 items passed, 1446 s
+    PASS  drc          3 of 3 items passed, 3479 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ncg_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal grade-top-signoff-1's (setup +37.8 ps, hold +10.0 ps, 186.13 mW). Release 1.3 is released by the release bars at both levels of the 1.1 GHz grade, on the layouts of make-signoff-1100-2, with the record of 6730a9d.
+
+Further drc draw
+----------------
+
+Grade-top-drc-2 ran ``--only drc --seed 2`` with its own ``--out`` on the working build's grade-trial-4, whose DEFs equal make-signoff-1100-2's at both levels byte for byte. It judged another draw of 274 of the 1,368 windows, with no marker outside the 16 rules that the kit's own cells also break::
+
+    PASS  drc          3 of 3 items passed, 6611 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+            note: 374499 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Hand-off
+--------
+
+``make handoff-1100`` built the grade's set into build/handoff_1100 from make-signoff-1100-2's build and sign-off runs, in a clone of a694518 whose build folder was that build (handoff-1100-2). Its first run in make-signoff-1100-2's own clone at 6730a9d (handoff-1100-1) stopped at the slice's model check at FF, on an input delay that reached the check's copy of the constraints through the shared func file, and a694518 mends the check (runs/grade_1100.rst). The checks of the set::
+
+    PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.12 ps
+    PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.06 ps
+    PASS sdc ncg_slice_func.sdc: read alone, constrained endpoints max 7097 min 7097 as in sign-off's run of the mode
+    PASS sdc ncg_slice_shift.sdc: read alone, constrained endpoints max 7097 min 7097 as in sign-off's run of the mode
+    PASS sdc ncg_func.sdc: read alone, constrained endpoints max 14527 min 14490 as in sign-off's run of the mode
+    PASS sdc ncg_shift.sdc: read alone, constrained endpoints max 14526 min 14489 as in sign-off's run of the mode
+    PASS sdc check: it failed on a copy with a broken line
+    PASS sdc check: it failed on a session short of sign-off's endpoints
+
+The set holds every file of the 1.0 GHz set for both levels of the grade: GDS, LEF, Liberty at SS, TT and FF, routed netlist, DEF and database, sign-off SPEF per corner, the router's SPEF, standalone SDC per mode, chain and pin lists, coupling figures and IR maps with the power that they rest on (186.1 mW for the top, 20.96 mW for each slice).
+
 Release 1.2
 ===========
 

@@ -1036,3 +1036,53 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,782 die
      - grade_1100.rst
+   * - grade-top-drc-2
+     - ncg
+     - ``--only drc --seed 2`` on the 1.1 GHz top of the working build (DEFs equal to make-signoff-1100-2's): PASS, a second draw of 274 of 1,368 windows, no marker outside the kit's stock rules
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - grade-slice-release-1
+     - ncg_slice
+     - sign-off of the 1.1 GHz slice of make-signoff-1100-2 with --release, at 6730a9d: PASS, 29 checks, record included
+     - +113.1
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - handoff-1100-1
+     - both
+     - ``make handoff-1100`` in make-signoff-1100-2's clone at 6730a9d: stopped at the slice's model check at FF, on a port delay that came in through the shared func file
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - handoff-1100-2
+     - both
+     - ``make handoff-1100`` at a694518 on make-signoff-1100-2's build: exit 0, SDC endpoint counts equal to sign-off's in both modes at both levels, the slice's model at most 0.12 ps optimistic
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - grade-top-release-1
+     - ncg
+     - sign-off of the 1.1 GHz top of make-signoff-1100-2 with --release, ``-j 8``, at 6730a9d: PASS, 30 checks, levels and record included
+     - +37.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
