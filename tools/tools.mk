@@ -16,6 +16,7 @@ equivalence    = tools/equivalence.sh $(1) $(2) $(3) $(4)
 # simulation
 SIM           := poppy
 four_state    = $(SIM) sim -f $(1) --top $(2)
+bench_run     = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps $(3)
 
 # every tool of this file must be installed
 TOOLS         := $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV)
