@@ -80,7 +80,7 @@ include flow/checks.mk
 FOUR_STATE        ?= build/four_state
 FOUR_STATE_DESIGN ?= design.json
 
-.PHONY: tool-check four-state function ci
+.PHONY: tool-check four-state slice-bench function ci
 
 tool-check:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
@@ -89,6 +89,30 @@ four-state:
 	@mkdir -p $(FOUR_STATE)
 	@python3 -c "import json; d = json.load(open('$(FOUR_STATE_DESIGN)')); print('\n'.join(d['files'] + [f for f in d['bench']['files'] if 'tb/models/' in f] + ['tests/four_state_tb.sv']))" > $(FOUR_STATE)/files.f
 	$(call four_state,$(FOUR_STATE)/files.f,four_state_tb)
+
+# the slice's own testbench, each run of the slice configuration's extra bench, at the grade's clk period
+SLICE_BENCH := build/slice_bench$(GRADE_SUFFIX)
+
+slice-bench: $(SOURCE_TARGET)
+	@mkdir -p $(SLICE_BENCH)
+	@python3 -c "import json, sys, tomllib; \
+		config = tomllib.load(open('$(SLICE_CONFIG)', 'rb')); design = json.load(open(config['design'])); \
+		benches = [bench for bench in config.get('extra_bench', []) if bench['top'] == 'ncg_slice_tb']; \
+		periods = [clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'clk']; \
+		len(benches) == 1 and benches[0]['plusargs'] and len(periods) == 1 or \
+			sys.exit('slice-bench: $(SLICE_CONFIG) needs one ncg_slice_tb bench with runs, and its design one clk'); \
+		open('$(SLICE_BENCH)/files.f', 'w').write('\n'.join(design['files'] + benches[0]['files']) + '\n'); \
+		open('$(SLICE_BENCH)/runs.txt', 'w').write(''.join(f'{run} +period_ns={periods[0]}\n' for run in benches[0]['plusargs']))"
+	@status=0; while read -r run; do \
+		log=$(SLICE_BENCH)/$$(echo "$$run" | sed 's/+//g; s/ /,/g').log; \
+		if $(call bench_run,$(SLICE_BENCH)/files.f,ncg_slice_tb,$$run) > $$log 2>&1 && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "PASS slice-bench $$run"; \
+		else \
+			echo "FAIL slice-bench $$run, log in $$log"; grep 'BENCH FAIL' $$log; status=1; \
+		fi; \
+		grep -E '^(latency |[0-9]+ beats checked)' $$log; \
+	done < $(SLICE_BENCH)/runs.txt; \
+	exit $$status
 
 function:
 	signoff run signoff/ncg.toml --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -502,6 +502,79 @@ A request is accepted in the cycle in which the request link takes it. A load is
 
 The dispatcher records at acceptance which active columns have a load in progress, and the request waits only for those loads. A load to slice s waits in the skid register until every request ordered before it with column s active has announced its request-end beat from slice s, which that slice sends only after its last memory read for the request. Since a load waits only for older requests and a request waits only for older loads, no cycle of waits can form.
 
+Latency
+-------
+
+A request without contention (below) sees a fixed latency, set by the depth of its columns. Latency is counted in rising edges of ``clk``. At the top it runs from edge 0, at which ``req_valid`` and ``req_ready`` are sampled high, to the first edge at which ``out_valid`` is sampled high with a beat of the request. At a slice it runs from edge 0, at which the slice samples ``cmd_valid`` high, to the first edge at which ``beat_avail`` is sampled high for the command, which announces its header beat.
+
+.. list-table:: Latency without contention, in clk cycles
+   :header-rows: 1
+
+   * - Column
+     - Slice
+     - Top
+     - Top, output credit by edge
+   * - Header alone with error set (page invalid or rows outside the page)
+     - 7
+     - 17
+     - 10
+   * - Depth 0
+     - 9
+     - 19
+     - 12
+   * - Depth 1
+     - 9
+     - 19
+     - 12
+   * - Depth 2
+     - 10
+     - 20
+     - 13
+   * - Depth 3
+     - 12
+     - 22
+     - 15
+   * - None (a request that sends no slice command)
+     -
+     - 10
+     - 3
+
+The first output beat of a request carries group 0, which holds the header beats of its lowest four active columns, and it leaves only when all four have been announced. The top's latency is therefore the largest figure among those four columns, and its credit edge is seven edges earlier. A fifth or later active column does not change either. A request with columns 1 (depth 1), 4 (in error) and 6 (depth 3) takes 22 cycles, and one with columns 0 to 3 at depth 0 and column 7 at depth 3 takes 19. The figures derive from the pipeline in the Tegu-NCG specification, section Latency, and the top's testbench checks them on every request that it can see to be without contention.
+
+Contention
+~~~~~~~~~~
+
+A request is without contention when it meets all of the following:
+
+* Every earlier request has sent its last output beat at edge 0 or before. The request queue, the command credits, the slices and the row assembler then hold nothing ahead of it.
+* The receiver has granted an output credit that the engine holds at the credit edge given in the table, where a pulse sampled at that edge counts. With no earlier request left, any credit held at edge 0 is in time.
+* No load to an active column is in progress at edge 0. At the ports this is taken as: every load to an active column that was first presented before edge 0 had its last beat taken by the page link, and every request accepted before that load had sent its last output beat, at least 64 cycles before edge 0. A load's last beat is written within about 40 cycles of both, since the skid register's and the load buffer's two entries each hold a beat for at most eight cycles.
+* No core reset is asserted between edge 0 and the first output beat.
+
+At a slice, a command is without contention when the slice has announced the request-end beat of every earlier command at edge 0 or before, its output FIFO holds fewer than eight beats not yet pulled at edge 0, every load credit has returned by edge 0 (so that no load beat is still being written), and no load beat is sampled until the header is announced. The top meets these for every request that is without contention.
+
+Each kind of contention delays the request as follows. Where the command is delayed, the slice's figure counts from the edge at which the slice samples it, and the first output beat follows seven edges after the last header of group 0 is announced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contention
+     - Outcome
+   * - An earlier request in the request queue
+     - The dispatcher sends requests to the slices in acceptance order, at most one per cycle, so the request is sent after the earlier one.
+   * - No command credit for an active slice
+     - The request waits in the queue until the slice returns a credit, which it does when its range mapper takes a command. The slice samples the new command three cycles after the top samples the ``cmd_credit`` pulse.
+   * - Earlier commands in an active slice
+     - The range mapper walks one command at a time and only with one of its two job slots free, and the copier sends one stream at a time. The header is announced one cycle after the earlier command's request-end beat at the earliest, and only while the output FIFO has room.
+   * - An earlier request in the row assembler
+     - The assembler builds one request at a time. It takes the next one beside its last pull decision for the earlier one, so the first output beat comes one cycle after the earlier request's last beat at the earliest.
+   * - No output credit by the edge in the table
+     - If the credit that the first beat uses is sampled at a later edge X, the first beat is sampled at edge X + 7.
+   * - A load in progress on an active column
+     - The request waits in the queue for the load's last beat (Ordering of loads and requests). The slice samples the command four cycles after the top samples the ``load_credit`` pulse of that beat, and the slice's figure counts from there.
+
+The following cost the request nothing: a load to a column that is not active, a load to an active column first presented at edge 0 or later (it waits for the request), a stalled page link, later requests, register accesses and the feed-through.
+
 Register port
 -------------
 

@@ -88,6 +88,88 @@ Top
      - south band
      - One for ``rst_n`` on ``clk``, one for ``reg_rst_n`` on ``reg_clk`` and one for ``rst_n`` on ``reg_clk``, then a registered reset tree with one register per band and slice.
 
+Latency
+~~~~~~~
+
+The latency figures in the Tegu-NCG interface document (section Latency) follow from the registers that a request passes. In the slice, edges are counted from the one at which the slice samples ``cmd_valid`` (edge 0). The range mapper's walk ends at step s, which is 2 for a column in error (known from the page and the command alone), 4 for depths 0 and 1 (the level-0 words of both ends of the range), 5 for depth 2 (the level-1 word) and 7 for depth 3 (the level-2 word).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Register
+   * - 0
+     - Range mapper
+     - Command queue (two entries)
+   * - 1
+     - Range mapper
+     - The walk takes the command at step 1, with a job slot reserved
+   * - 1 + s
+     - Range mapper
+     - Last step of the walk, which makes the job ready
+   * - 2 + s
+     - Slice copier
+     - Issue stage, holding the header beat
+   * - 3 + s
+     - Slice copier
+     - Crossbar stage 1
+   * - 4 + s
+     - Output FIFO
+     - Crossbar stage 2 writes the entry, and ``beat_avail`` is registered
+   * - 5 + s
+     - Row assembler
+     - ``beat_avail`` is sampled
+
+The slice's figure is therefore 5 + s, or 7, 9, 10 and 12 cycles. A depth-3 walk ends at edge 8, within the nine cycles that the requirements allow from the command to the leaf range.
+
+At the top, edges are counted from the acceptance of the request (edge 0), and f is the slice's figure of the slowest column of group 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Register
+   * - 0
+     - Dispatcher
+     - Request queue entry
+   * - 1
+     - Dispatcher
+     - Entry marked ready, with the loads in progress on its active columns
+   * - 2
+     - Dispatcher
+     - Command registers (``cmd_valid``), which the assembler reads as well
+   * - 3
+     - Slice, row assembler
+     - The slice's command queue (its edge 0) and the assembler's request queue
+   * - 3 + f
+     - Row assembler
+     - Announcement register
+   * - 4 + f
+     - Row assembler
+     - Beat mirror of the slice
+   * - 5 + f
+     - Row assembler
+     - Pull decision (``beat_pull``), which takes an output credit
+   * - 6 + f
+     - Output FIFO
+     - Pull register
+   * - 7 + f
+     - Output FIFO
+     - Output register of the slice
+   * - 8 + f
+     - Row assembler
+     - Capture register at the band
+   * - 9 + f
+     - Row assembler
+     - Output registers (``out_valid``)
+   * - 10 + f
+     -
+     - ``out_valid`` is sampled
+
+The top's figure is f + 10, or 17, 19, 20 and 22 cycles. A request that sends no slice command becomes the assembler's current request at edge 4. Its pull decision follows at edge 5 with nothing to pull, and the output beat is sampled five edges later, at edge 10. The credit that a decision takes must be counted a cycle earlier, and the credit's input register adds one more, so a pulse sampled at edge X allows a decision at edge X + 2 and an output beat at edge X + 7.
+
 Clocks and modes
 ----------------
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ncg_model_pkg.sv b/tb/ncg_model_pkg.sv
---- a/tb/ncg_model_pkg.sv	2026-12-21 03:17:03.756290466 +0000
-+++ b/tb/ncg_model_pkg.sv	2026-12-21 03:17:06.148412159 +0000
+--- a/tb/ncg_model_pkg.sv	2026-12-21 21:35:21.630706350 +0000
++++ b/tb/ncg_model_pkg.sv	2026-12-21 21:35:21.636190447 +0000
 @@ -1,7 +1,8 @@
  package ncg_model_pkg;
  
@@ -12,8 +12,8 @@ diff -ruN a/tb/ncg_model_pkg.sv b/tb/ncg_model_pkg.sv
    localparam logic [1:0] KIND_HEADER = 2'd0;
    localparam logic [1:0] KIND_LEVEL = 2'd1;
 diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
---- a/tb/ncg_tb.sv	2026-12-21 03:17:03.756354095 +0000
-+++ b/tb/ncg_tb.sv	2026-12-21 03:29:19.181135429 +0000
+--- a/tb/ncg_tb.sv	2026-12-21 21:35:21.630582517 +0000
++++ b/tb/ncg_tb.sv	2026-12-21 21:35:21.802196698 +0000
 @@ -155,6 +155,28 @@
    longint last_present_cycle = -1;
    longint last_beat_cycle = 0;
@@ -43,7 +43,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    request_t req_pending[$];
    bit req_pause = 0;
    bit req_drop = 0;
-@@ -236,6 +258,15 @@
+@@ -257,6 +279,15 @@
        model_page[slice] = load.leaves_page() ? load.page : null;
    endfunction
  
@@ -56,10 +56,10 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
 +    return -1;
 +  endfunction
 +
-   function automatic void flush_model();
-     expected.delete();
-     design_credits = 0;
-@@ -247,6 +278,8 @@
+   // every load to an active column that began before now has been written into its slice
+   function automatic bit loads_settled(logic [7:0] active);
+     int id;
+@@ -296,6 +327,8 @@
      count_requests = 0;
      count_beats = 0;
      count_errors = 0;
@@ -68,25 +68,25 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      if (page_valid && page_now.first && !page_taken)
        page_presented = 0;
    endfunction
-@@ -255,6 +288,7 @@
+@@ -304,6 +337,7 @@
      bit flush_edge;
      out_beat_t want;
      request_t request;
 +    queued_t queued;
+     latency_t timing;
      logic [527:0] ft_now;
  
-     clk_rise_ns = $realtime;
-@@ -353,6 +387,9 @@
+@@ -413,6 +447,9 @@
        if (!running)
          fail("request accepted in reset");
        request = req_data;
 +      queued.first_beat = beats_total + expected.size();
 +      queued.hold_load = request.row_count == 0 ? -1 : load_holding(request.column_mask & model_enable);
 +      queue_model.push_back(queued);
-       expect_request(model_page, model_enable, request, expected);
-       req_taken = 1;
-       accepts_total++;
-@@ -381,6 +418,34 @@
+       timing.accepted = cycle;
+       timing.first_beat = beats_total + expected.size();
+       timing.tag = request.tag;
+@@ -452,6 +489,34 @@
        end
      end
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      // feed-through delay of three cycles
      ft_now = {ft_out_ctrl, ft_out_data};
      if (cycle > 4 && ft_now !== ft_history[(cycle + 1) % 4]) begin
-@@ -534,6 +599,9 @@
+@@ -605,6 +670,9 @@
        if (reg_abort_edges > 8 && $isunknown(reg_ack))
          fail("reg_ack unknown");
      end
@@ -131,7 +131,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      reg_ack_previous = reg_ack === 1'b1;
    end
  
-@@ -720,8 +788,71 @@
+@@ -804,8 +872,71 @@
      return valid;
    endfunction
  
@@ -204,7 +204,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic check_counters();
-@@ -894,6 +1025,234 @@
+@@ -978,6 +1109,234 @@
        fail("second beat after the core reset missing");
    endtask
  
@@ -439,7 +439,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    // tests
  
    task automatic load_all(ncg_page pages[8]);
-@@ -1036,16 +1395,21 @@
+@@ -1139,16 +1498,21 @@
  
    task automatic background_reader();
      logic [31:0] data;
@@ -470,7 +470,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
        background_count++;
        repeat ($urandom_range(60))
          @(posedge reg_clk);
-@@ -1290,6 +1654,11 @@
+@@ -1393,6 +1757,11 @@
      wait_quiet();
      check_status_idle();
      check_counters();
@@ -482,7 +482,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic test_fullpage();
-@@ -1419,6 +1788,14 @@
+@@ -1522,6 +1891,14 @@
      wait_quiet();
      check_status_idle();
      check_counters();
@@ -497,7 +497,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1426,6 +1803,7 @@
+@@ -1529,6 +1906,7 @@
      logic [19:0] base_row;
      logic [31:0] data;
      logic [7:0] busy_care;
@@ -505,7 +505,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      int waited;
  
      base_row = 20'($urandom_range(20'hF_0000, 20'h0_0100));
-@@ -1488,7 +1866,7 @@
+@@ -1591,7 +1969,7 @@
      credit_mode = 0;
      push_request(base_row, 255, 8'h08);
      wait_cycles(300);
@@ -514,7 +514,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      if (data[23:0] !== {model_error, 8'h08, model_pages_valid()})
        fail($sformatf("STATUS with slice 3 held reads %h, expected [23:0] %h", data,
                       {model_error, 8'h08, model_pages_valid()}));
-@@ -1497,7 +1875,7 @@
+@@ -1600,7 +1978,7 @@
      credit_mode = 0;
      push_request(base_row, 255, 8'hFF);
      wait_cycles(300);
@@ -523,7 +523,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      busy_care = ~(model_enable & ~model_pages_valid());
      if ((data[15:8] & busy_care) !== (model_enable & model_pages_valid() & busy_care) ||
          data[7:0] !== model_pages_valid() || data[23:16] !== model_error)
-@@ -1583,6 +1961,9 @@
+@@ -1686,6 +2064,9 @@
      check_status_idle();
      check_counters();
      reg_expect(ADDR_COLUMN_ENABLE, 32'h0000_007A, "COLUMN_ENABLE at the end");
@@ -533,12 +533,12 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic measure(string label, int window);
-@@ -1737,6 +2118,8 @@
+@@ -1854,6 +2235,8 @@
               error_lanes, lanes_of_kind[1], lanes_of_kind[2], row_end_lanes);
      $display("valid pages by the region of the load's last beat: %0d offsets, %0d level entries, %0d values",
               loads_ending[1] + loads_ending[2] + loads_ending[3], loads_ending[REGION_LEVEL], loads_ending[REGION_VALUES]);
 +    $display("STATUS reads: %0d, of which %0d with the queue settled full and %0d settled with room", status_checked,
 +             status_settled_full, status_settled_room);
-     if (!failed)
-       $display("BENCH PASS");
-     $finish;
+     $display("latency checked: %0d depth 0, %0d depth 1, %0d depth 2, %0d depth 3, %0d error header, %0d no slice command",
+              latency_checked[0], latency_checked[1], latency_checked[2], latency_checked[3],
+              latency_checked[LATENCY_ERROR], latency_checked[LATENCY_NO_COMMAND]);

@@ -52,6 +52,20 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the slice's own testbench, which times commands at the slice's ports
+[[extra_bench]]
+top = "ncg_slice_tb"
+files = [
+  "tb/models/fakeram7_256x32.v",
+  "tb/models/fakeram_256x64.v",
+  "tb/models/fakeram_256x128.v",
+  "tb/models/ICGx1_ASAP7_75t_L.v",
+  "tb/ncg_model_pkg.sv",
+  "tb/ncg_slice_tb.sv",
+]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -457,11 +457,19 @@ package ncg_model_pkg;
 
   // expected output
 
+  function automatic bit column_in_error(ncg_page page, request_t request);
+    logic [20:0] request_end_row;
+    logic [20:0] page_end_row;
+    if (page == null)
+      return 1;
+    request_end_row = 21'(request.first_row) + 21'(request.row_count);
+    page_end_row = 21'(page.first_row) + 21'(page.rows);
+    return request.first_row < page.first_row || request_end_row > page_end_row;
+  endfunction
+
   function automatic void column_stream(ncg_page page, int column, request_t request,
                                         ref lane_beat_t stream[$]);
     logic [127:0] data;
-    logic [20:0] request_end_row;
-    logic [20:0] page_end_row;
     bit error;
     int depth;
     int r0;
@@ -488,13 +496,7 @@ package ncg_model_pkg;
 
     first_slot = stream.size();
     depth = page == null ? 0 : page.depth;
-    error = page == null;
-    if (page != null) begin
-      request_end_row = 21'(request.first_row) + 21'(request.row_count);
-      page_end_row = 21'(page.first_row) + 21'(page.rows);
-      if (request.first_row < page.first_row || request_end_row > page_end_row)
-        error = 1;
-    end
+    error = column_in_error(page, request);
 
     data = '0;
     data[19:0] = request.first_row;
@@ -647,6 +649,47 @@ package ncg_model_pkg;
       end
     end
     beats[beats.size() - 1].request_end = 1'b1;
+  endfunction
+
+  // first output beat without contention, in clk cycles after acceptance, by the stream that sets it
+
+  localparam int LATENCY_ERROR = 4;
+  localparam int LATENCY_NO_COMMAND = 5;
+  localparam int LATENCY_KINDS = 6;
+  localparam int LATENCY_CYCLES [LATENCY_KINDS] = '{19, 19, 20, 22, 17, 10};
+
+  // the output credit must be counted seven cycles ahead of the beat
+  localparam int LATENCY_CREDIT_LEAD = 7;
+
+  function automatic string latency_name(int kind);
+    if (kind == LATENCY_ERROR)
+      return "error header";
+    if (kind == LATENCY_NO_COMMAND)
+      return "no slice command";
+    return $sformatf("depth %0d", kind);
+  endfunction
+
+  // the first output beat carries the headers of the lowest four active columns, so the slowest of them sets it
+  function automatic int latency_kind(ncg_page pages[8], logic [7:0] enable, request_t request);
+    logic [7:0] active;
+    int kind;
+    int column_kind;
+    int columns;
+
+    active = request.column_mask & enable;
+    if (request.row_count == 0 || active == 0)
+      return LATENCY_NO_COMMAND;
+    kind = LATENCY_ERROR;
+    columns = 0;
+    for (int c = 0; c < 8 && columns < 4; c++)
+      if (active[c]) begin
+        columns++;
+        column_kind = column_in_error(pages[c], request) ? LATENCY_ERROR : pages[c].depth;
+        if (LATENCY_CYCLES[column_kind] > LATENCY_CYCLES[kind] ||
+            (LATENCY_CYCLES[column_kind] == LATENCY_CYCLES[kind] && column_kind > kind))
+          kind = column_kind;
+      end
+    return kind;
   endfunction
 
   // hand-worked examples checked against the model

@@ -192,6 +192,27 @@ module ncg_tb;
 
   logic [527:0] ft_history [4];
 
+  // first output beat of each request, timed at the ports
+  typedef struct {
+    longint accepted;
+    longint first_beat;
+    longint credit_edge;
+    logic [7:0] tag;
+    int kind;
+    bit timed;
+  } latency_t;
+
+  // a load's last beat is written within about 40 cycles once the page link has taken it and the requests
+  // older than the load have finished (two skid entries and two load buffer entries of up to eight cycles each)
+  localparam int LOAD_SETTLE = 64;
+
+  latency_t latency_queue[$];
+  int latency_checked [LATENCY_KINDS] = '{default: 0};
+  int latency_contended = 0;
+  int latest_load [8] = '{default: -1};
+  longint load_older_beats [8] = '{default: 0};
+  longint load_older_done [8] = '{default: -1};
+
   bit measure_on = 0;
   longint window_cycles = 0;
   longint window_beats = 0;
@@ -236,8 +257,36 @@ module ncg_tb;
       model_page[slice] = load.leaves_page() ? load.page : null;
   endfunction
 
+  // every load to an active column that began before now has been written into its slice
+  function automatic bit loads_settled(logic [7:0] active);
+    int id;
+    for (int s = 0; s < 8; s++) begin
+      id = latest_load[s];
+      if (!active[s] || id < 0 || load_first_cycle[id] < release_cycle)
+        continue;
+      if (load_last_cycle[id] < 0 || cycle - load_last_cycle[id] < LOAD_SETTLE || load_older_done[s] < 0 ||
+          cycle - load_older_done[s] < LOAD_SETTLE)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic time_first_beat(latency_t timing);
+    longint measured;
+    if (!timing.timed) begin
+      latency_contended++;
+      return;
+    end
+    measured = cycle - timing.accepted;
+    if (measured != longint'(LATENCY_CYCLES[timing.kind]))
+      fail($sformatf("latency of request tag %0d (%s): first output beat %0d cycles after acceptance, expected %0d",
+                     timing.tag, latency_name(timing.kind), measured, LATENCY_CYCLES[timing.kind]));
+    latency_checked[timing.kind]++;
+  endtask
+
   function automatic void flush_model();
     expected.delete();
+    latency_queue.delete();
     design_credits = 0;
     for (int s = 0; s < 8; s++)
       model_page[s] = null;
@@ -255,6 +304,7 @@ module ncg_tb;
     bit flush_edge;
     out_beat_t want;
     request_t request;
+    latency_t timing;
     logic [527:0] ft_now;
 
     clk_rise_ns = $realtime;
@@ -296,8 +346,13 @@ module ncg_tb;
         report_mismatch(want);
         fail("output beat differs from the model");
       end
+      if (latency_queue.size() > 0 && latency_queue[0].first_beat == beats_total)
+        time_first_beat(latency_queue.pop_front());
       count_beats++;
       beats_total++;
+      for (int s = 0; s < 8; s++)
+        if (load_older_done[s] < 0 && beats_total >= load_older_beats[s])
+          load_older_done[s] = cycle;
       beats_after_release++;
       if (want.request_end)
         count_requests++;
@@ -348,11 +403,24 @@ module ncg_tb;
     if (running && out_credit === 1'b1)
       design_credits++;
 
+    // a reset, or no credit at the credit edge, leaves a request untimed
+    foreach (latency_queue[i])
+      if (rst_n !== 1'b1 || (latency_queue[i].credit_edge == cycle && design_credits <= 0))
+        latency_queue[i].timed = 0;
+
     // request link
     if (req_valid && req_ready === 1'b1) begin
       if (!running)
         fail("request accepted in reset");
       request = req_data;
+      timing.accepted = cycle;
+      timing.first_beat = beats_total + expected.size();
+      timing.tag = request.tag;
+      timing.kind = latency_kind(model_page, model_enable, request);
+      timing.credit_edge = cycle + LATENCY_CYCLES[timing.kind] - LATENCY_CREDIT_LEAD;
+      timing.timed = expected.size() == 0 &&
+                     loads_settled(request.row_count == 0 ? 8'd0 : request.column_mask & model_enable);
+      latency_queue.push_back(timing);
       expect_request(model_page, model_enable, request, expected);
       req_taken = 1;
       accepts_total++;
@@ -368,6 +436,9 @@ module ncg_tb;
         last_present_cycle = cycle;
         load_first_cycle[page_now.load_id] = cycle;
         present_load(page_now.load_id);
+        latest_load[page_now.beat.slice] = page_now.load_id;
+        load_older_beats[page_now.beat.slice] = beats_total + expected.size();
+        load_older_done[page_now.beat.slice] = expected.size() == 0 ? cycle : -1;
       end
       if (page_ready === 1'b1) begin
         if (!running)
@@ -713,6 +784,19 @@ module ncg_tb;
     wait_cycles(100);
   endtask
 
+  // one request into an empty engine, so that its first beat is timed
+  task automatic push_alone(logic [19:0] first_row, int count, logic [7:0] mask);
+    int waited;
+    push_request(first_row, count, mask);
+    waited = 0;
+    while (req_pending.size() > 0 || req_valid || expected.size() > 0) begin
+      wait_cycles(1);
+      if (++waited > 20000)
+        fail("request sent alone did not drain");
+    end
+    wait_cycles(int'($urandom_range(4)));
+  endtask
+
   function automatic logic [7:0] model_pages_valid();
     logic [7:0] valid;
     for (int s = 0; s < 8; s++)
@@ -1025,6 +1109,25 @@ module ncg_tb;
     for (int i = 0; i < 20; i++)
       req_pending.push_back(random_request(base_row, 40));
     push_request(base_row, 40, 8'hFF);
+    wait_quiet();
+    check_status_idle();
+    check_counters();
+
+    // requests alone, one column at a time and then mixed, with depth 1 on columns 0 to 4, a page of
+    // depth 0 and 20 rows on column 5, depth 2 on column 6 and depth 3 on column 7
+    push_load(new_page(0, 1, base_row, 20), 5);
+    wait_page_idle();
+    credits_on();
+    for (int s = 0; s < 8; s++)
+      push_alone(base_row + 20'($urandom_range(15)), 1 + int'($urandom_range(4)), 8'(1 << s));
+    push_alone(base_row + 20'd38, 5, 8'h0F);
+    push_alone(base_row + 20'd12, 0, 8'h0F);
+    push_alone(base_row + 20'd12, 4, 8'h00);
+    push_alone(base_row + 20'd10, 2, 8'hE1);
+    push_alone(base_row + 20'd10, 2, 8'h7C);
+    push_alone(base_row + 20'd10, 2, 8'hA0);
+    push_alone(base_row + 20'd10, 2, 8'h60);
+    push_alone(base_row + 20'd30, 2, 8'h21);
     wait_quiet();
     check_status_idle();
     check_counters();
@@ -1682,6 +1785,20 @@ module ncg_tb;
       fail($sformatf("output_beat_pct %0d.%0d is below the target of 95", tenths / 10, tenths % 10));
   endtask
 
+  // every run times a request that reads a page besides the power-up request, and the levels runs time every kind
+  task automatic check_latency_counts();
+    int page_reads;
+    page_reads = 0;
+    for (int kind = 0; kind < LATENCY_KINDS; kind++) begin
+      if (kind < LATENCY_ERROR)
+        page_reads += latency_checked[kind];
+      if (test_name == "levels" && latency_checked[kind] == 0)
+        fail($sformatf("latency: no request of %s timed", latency_name(kind)));
+    end
+    if (page_reads == 0)
+      fail("latency: no request that reads a page timed");
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1737,6 +1854,11 @@ module ncg_tb;
              error_lanes, lanes_of_kind[1], lanes_of_kind[2], row_end_lanes);
     $display("valid pages by the region of the load's last beat: %0d offsets, %0d level entries, %0d values",
              loads_ending[1] + loads_ending[2] + loads_ending[3], loads_ending[REGION_LEVEL], loads_ending[REGION_VALUES]);
+    $display("latency checked: %0d depth 0, %0d depth 1, %0d depth 2, %0d depth 3, %0d error header, %0d no slice command",
+             latency_checked[0], latency_checked[1], latency_checked[2], latency_checked[3],
+             latency_checked[LATENCY_ERROR], latency_checked[LATENCY_NO_COMMAND]);
+    $display("latency not checked: %0d requests with contention or close behind a load", latency_contended);
+    check_latency_counts();
     if (!failed)
       $display("BENCH PASS");
     $finish;
