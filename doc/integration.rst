@@ -201,7 +201,7 @@ Feed-through
 
 The 512-bit bus of the neighbouring scan engine, with 16 control bits, crosses the engine from west to east through exactly three ``clk`` register stages: the first in the west band, the second in the central vertical channel and the third in the east band. The stages have no reset and no clock gate, so the bus keeps flowing through a reset of this engine. check-feedthrough found exactly three stages on all 528 bits of top-route-19's netlist.
 
-Engines abut east to west. Pin ``ft_out_*[i]`` stands at the same height on the east edge as ``ft_in_*[i]`` on the west edge (all 528 pairs in the DEF of top-route-19), on M6, so abutting engines connect pin to pin without routing. The 350 ps budget on both sides assumes the neighbour's stage flops at the abutting edges, and the two engines' ``clk`` pins must be fed with the same insertion delay, because the chip's tree skew between them eats into that budget directly. Inside the engine each bit keeps one M6 track from the west pin to the east pin, through all three stages. The final stage of top-route-19 traced 1,056 held feed-through wires from the ``ft_in`` ports and found all 1,056 on their bit's M6 track.
+Engines abut east to west. Pin ``ft_out_*[i]`` stands at the same height on the east edge as ``ft_in_*[i]`` on the west edge (all 528 pairs in the DEF of top-route-19), on M6, so abutting engines connect pin to pin without routing. The 350 ps budget on both sides assumes the neighbour's stage flops at the abutting edges, and the two engines' ``clk`` pins must be fed with the same insertion delay, because the chip's tree skew between them eats into that budget directly. Inside the engine each bit keeps one M6 track from the west pin to the east pin, through all three stages. The report stage traces the held feed-through wires from the ``ft_in`` ports through every load, and on the layouts of both grades and of revision 2 it found all 1,056 on their bit's M6 track (mend-rebuild-1).
 
 Power
 -----

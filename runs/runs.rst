@@ -1086,3 +1086,13 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 132,782 die
      - release.rst
+   * - mend-rebuild-1
+     - both
+     - the views and both grades' tops rebuilt at the mended views' and feed-through scripts: the five final DEFs and the views as released, the report stage's feed-through trace 1,056 of 1,056 at both grades and on revision 2
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - views_and_tracks.rst

@@ -25,14 +25,37 @@ if {$routed} {
 }
 
 # constraints without port drivers
-# The driving cells name the slow library, and the model would count them into every arc at every corner.
-file mkdir $views
-set source [open $::env(SDC)]
-set kept [open $views/${block}_views.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} { puts $kept $line }
+# The driving cells name the slow library, and a model that took them in would carry them into every arc at every
+# corner. Each grade's file sources the shared one, so the project's sourced files are written in before the
+# drivers are left out. A file from elsewhere stays sourced, and must set no driver.
+proc view_constraints {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+            lappend kept {*}[view_constraints $included]
+        } elseif {[regexp {^\s*set_driving_cell\s} $line]} {
+            if {[string match {*\\} [string trimright $line]]} { error "$path: a port driver goes on over several lines: $line" }
+        } elseif {[regexp {^[^#]*set_driving_cell} $line]} {
+            error "$path: a port driver that can't be left out: $line"
+        } else {
+            if {[regexp {^\s*source\s+(\S+)} $line -> other]} {
+                set file [open $other]
+                set text [read $file]
+                close $file
+                if {[regexp -line {^[^#]*set_driving_cell} $text]} { error "$path: $other sets a port driver" }
+            }
+            lappend kept $line
+        }
+    }
+    return $kept
 }
-close $source
+set lines [view_constraints $::env(SDC)]
+file mkdir $views
+set kept [open $views/${block}_views.sdc w]
+puts $kept [join $lines \n]
 close $kept
 read_sdc $views/${block}_views.sdc
 if {!$routed} {

@@ -145,9 +145,9 @@ proc report_slice_clocks {report} {
     close $file
 }
 
-# feed-through tracks
+# held wires of one feed-through bit, by the first load of each net from its ft_in port
 # Bit i's three stages stand on the rows under its M6 track, the height of its ft_in pin, and placement held
-# the two wires between them. A held wire keeps its track if all of its M6 runs lie at that height.
+# the two wires between them.
 proc stage_wires {port} {
     set wires {}
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -167,67 +167,6 @@ proc stage_wires {port} {
         if {[$net isDoNotTouch]} { lappend wires [$net getName] }
     }
     return $wires
-}
-
-proc report_feed_through {def report} {
-    set design [ord::get_db_block]
-    set dbu [$design getDbUnitsPerMicron]
-    set tracks {}
-    foreach bterm [$design getBTerms] {
-        if {![string match ft_in_* [$bterm getName]]} continue
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set height [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach wire [stage_wires [$bterm getName]] { dict set tracks $wire $height }
-    }
-    set file [open $def]
-    set text [read $file]
-    close $file
-    set start [string first "\nNETS " $text]
-    set text [string range $text $start [string first "\nEND NETS" $text $start]]
-    set kept 0
-    set moved 0
-    set strays {}
-    set lengths {}
-    foreach entry [split $text ";"] {
-        if {![regexp {^\s*-\s+(\S+)} $entry -> name] || ![dict exists $tracks $name]} continue
-        set track [dict get $tracks $name]
-        set heights {}
-        regsub -all {RECT\s*\([^)]*\)} $entry "" entry
-        foreach part [lrange [split [string map {"+ ROUTED " \x01 " NEW " \x01} $entry] \x01] 1 end] {
-            set layer [lindex $part 0]
-            set x ""
-            foreach {all px py} [regexp -all -inline {\(\s*([-0-9*]+)\s+([-0-9*]+)[^)]*\)} $part] {
-                if {$px eq "*"} { set px $x }
-                if {$py eq "*"} { set py $y }
-                if {$x ne "" && $py == $y && $px != $x} {
-                    dict incr lengths $layer [expr {abs($px - $x)}]
-                    if {$layer eq "M6"} { dict set heights $py 1 }
-                }
-                set x $px
-                set y $py
-            }
-        }
-        set found [dict keys $heights]
-        if {$found eq $track} {
-            incr kept
-        } elseif {[llength $found] == 1} {
-            incr moved
-        } else {
-            lappend strays [format "%s: M6 at %s, track %.3f" $name \
-                [join [lmap height [lsort -integer $found] { format %.3f [expr {double($height) / $dbu}] }]] \
-                [expr {double($track) / $dbu}]]
-        }
-    }
-    set file [open $report w]
-    puts $file "held feed-through wires traced from the ft_in ports: [dict size $tracks]"
-    puts $file "on their bit's M6 track: $kept"
-    puts $file "on one other M6 track: $moved"
-    puts $file "on several M6 tracks: [llength $strays]"
-    dict for {layer length} $lengths {
-        puts $file [format "horizontal wire on %s: %.1f um" $layer [expr {double($length) / $dbu}]]
-    }
-    foreach stray $strays { puts $file $stray }
-    close $file
 }
 
 # class margins of the grade

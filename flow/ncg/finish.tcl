@@ -21,7 +21,6 @@ check_placement
 # the database goes out before extraction, which drops the router's patches
 save_stage 6_final
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
-report_feed_through $build/6_final.def $build/6_final_tracks.rpt
 check_antennas -report_file $build/6_final_antennas.rpt
 
 # the router's own extraction, for the hand-off set; the timing reports read sign-off's (report.tcl)

@@ -138,7 +138,7 @@ top-final: top-eco
 		env VIEWS=$(USED_VIEWS) ECO_STAGE=$(TOP_ECO_LAST) $(call layout,$(TOP),flow/ncg/finish.tcl)
 	@flow/stage.sh final_rc $(TOP) $(TOP_FINAL)_rc.spef $(TOP)/final.stamp flow/lib/extract.tcl flow/lib/platform.tcl $(USED_VIEWS)/ncg_slice.lef -- \
 		env MACROS= BLOCK_LEFS=$(USED_VIEWS)/ncg_slice.lef DEF=$(TOP_FINAL).def SPEF=$(TOP_FINAL)_rc.spef openroad -no_init -exit flow/lib/extract.tcl
-	@flow/stage.sh report $(TOP) $(TOP)/6_final_func.rpt $(TOP)/final_rc.stamp flow/ncg/report.tcl $(BACKEND_FILES) -- \
+	@flow/stage.sh report $(TOP) $(TOP)/6_final_func.rpt $(TOP)/final_rc.stamp $(TOP_FINAL).def flow/ncg/report.tcl flow/ncg/feedthrough_report.tcl $(BACKEND_FILES) -- \
 		env VIEWS=$(USED_VIEWS) $(call layout,$(TOP),flow/ncg/report.tcl)
 	@flow/stage.sh gds $(TOP) $(TOP_FINAL).gds $(TOP)/final.stamp $(TOP_FINAL).def $(TOP_GDS) -- \
 		sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

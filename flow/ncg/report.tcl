@@ -1,5 +1,6 @@
 source flow/ncg/setup.tcl
 source flow/ncg/backend.tcl
+source flow/ncg/feedthrough_report.tcl
 open_top_corners 6_final
 set ::clock_tree_built 1
 
@@ -28,3 +29,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_stage 6_final_func
 report_worst_slack -min >> $build/6_final_func.rpt
 report_tns -min >> $build/6_final_func.rpt
+
+# feed-through tracks
+# They come last, so that a wire off its track stops the stage with every other report written.
+set problems [report_feed_through $build/6_final.def $build/6_final_tracks.rpt]
+if {$problems} {
+    puts "FAIL feed-through tracks: $problems problems, listed in $build/6_final_tracks.rpt"
+    exit 1
+}
+puts "PASS feed-through tracks, in $build/6_final_tracks.rpt"
