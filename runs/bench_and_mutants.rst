@@ -35,8 +35,113 @@ The slice's own check
 
 The slice's configuration first ran the workload alone, and its mutant check caught 21 of 30 (run slice-signoff-3): the range mapper's page-end and child-step mutants, ``stat_busy`` and the load port's offset writes were never exercised. With all twelve runs and the armed assertions, a run of the function checks on the slice (``--only lock,design,bench,gatesim,coverage,mutants``) passed bench, coverage, gate simulation and both mutant bars. Two slice mutants survived it. The first, ``ncg_slice_level_decoder.sv:239`` (entry 0's mask bit inverted in the row-end term), changes the row-end flag only in words where entry 0 lies outside the request and the first row runs past the word, or where a row ends on entry 0 and no other row ends in the word. ``test=levels`` now ends with pages of rows longer than a word and requests of both kinds (15 of each with seed 1, 20 with seed 2), and a copy of the RTL with that mutant fails ``levels`` with ``lane 0 sideband 2208, expected 2608 (... row end 1 ...)``.
 
-The second, ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 where the step counter is updated), holds the walk at step 0 for one more cycle after each command. Step 0 reads nothing and writes nothing, and every later step uses values captured at the take or held by the ordering rules, so the only effect is one cycle more per command, which no port behaviour of the interface fixes. A copy with that mutant passes all twelve runs with every beat right and the cycle counts moved. Note that the RTL's assertion of the nine-cycle bound counts with that same step counter, so it would not notice this mutant either.
+The second, ``ncg_slice_range_mapper.sv:179`` (``take`` stuck at 0 where the step counter is updated), holds the walk at step 0 for one more cycle after each command. Step 0 reads nothing and writes nothing, and every later step uses values captured at the take or held by the ordering rules, so the only effect is one cycle more per command, which no port behaviour of the interface fixed then. A copy with that mutant passes all twelve runs with every beat right and the cycle counts moved. Note that the RTL's assertion of the nine-cycle bound counts with that same step counter, so it would not notice this mutant either.
 
-The 1.1 GHz grade runs release 1.2's testbench unchanged, so this mutant is a known weakness of both grades and the bench has no test that kills it.
+The 1.1 GHz grade runs release 1.2's testbench unchanged, so this mutant was a known weakness of both grades of releases 1.2 and 1.3 until the latency check below.
 
 After the new test, the slice's mutant check (``--only bench,mutants``) caught 30 of 30 over all modules and 19 of 20 in control logic, the survivor being the step counter above.
+
+Latency at the ports
+--------------------
+
+The interface now gives the latency of a request without contention, from its acceptance to its first beat, at the slice (``cmd_valid`` to ``beat_avail``) and at the top (``req_valid`` and ``req_ready`` to ``out_valid``), for each depth (Tegu-NCG interface, section Latency), and the specification derives it stage by stage. Both testbenches time it with counters at their own ports and read no state of the range mapper:
+
+* The top's testbench times the first output beat of every request that meets the definition. The definition's load condition is taken at the ports with a margin of 64 cycles, so a request that follows a load by less than that is counted as not checked. ``test=levels`` ends with one request at a time over columns of every depth, mixed, in error and with no slice command, and must time every kind. Every other run must time at least one request that reads a page. The twelve runs took 4.5 s before and 4.8 to 5.0 s after in the simulator.
+* The slice's testbench (``tb/ncg_slice_tb.sv``, an extra bench of both slice configurations and ``make slice-bench``) loads pages of every depth and width through the load port, sends commands against credits one at a time, back to back, with the output FIFO full and partly full, in error and across a reset, compares every beat with the model and times every command that meets the slice's definition. Its three runs take about 1 s.
+
+.. list-table:: Requests and commands timed, by depth (seed 1 of each run shown for the slice)
+   :header-rows: 1
+
+   * - Run
+     - Depth 0
+     - Depth 1
+     - Depth 2
+     - Depth 3
+     - Error header
+     - No slice command
+   * - top, ``test=levels +seed=1``
+     - 2
+     - 8
+     - 2
+     - 3
+     - 3
+     - 2
+   * - top, ``test=stress +seed=1``
+     - 0
+     - 0
+     - 5
+     - 1
+     - 4
+     - 1
+   * - top, ``test=workload +seed=1``
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+   * - slice, ``+seed=1``
+     - 38
+     - 37
+     - 56
+     - 38
+     - 41
+     -
+
+A copy of the RTL with the step-counter mutant (the step register left at 0 at the take, so that the walk starts a cycle late) fails every run of the top's testbench, in the top's configuration and in the slice's (``signoff run ... --only design,bench``, runs latency-mutant-top and latency-mutant-slice, 12 of 12 runs failing in each)::
+
+    BENCH FAIL latency of request tag 188 (error header): first output beat 18 cycles after acceptance, expected 17 (test levels, cycle 130, 129.5 ns)
+
+and every run of the slice's testbench::
+
+    BENCH FAIL latency of command tag 0 (header with error): first beat 8 cycles after cmd_valid, expected 7 (seed 1, cycle 25, 24.500 ns)
+
+With the error header's figure raised to 8 in a copy of the slice's testbench, the same mutant fails it on a depth (``tag 5 (depth 3): first beat 13 cycles after cmd_valid, expected 12``), and with the power-up request left untimed in a copy of the top's testbench, on a page read (``tag 189 (depth 0): first output beat 20 cycles after acceptance, expected 19``). A wrong figure fails each check on the unchanged RTL: depth 2 set to 21 in the top's testbench failed 8 of its 12 runs (``tag 117 (depth 2): first output beat 20 cycles after acceptance, expected 21``), and depth 3 set to 11 in the slice's failed it (``tag 5 (depth 3): first beat 12 cycles after cmd_valid, expected 11``).
+
+The RTL's assertion of the nine-cycle bound stays as it is. It counts with the same step counter, so it does not see this fault, and the testbenches' latency checks are the ones that do.
+
+Function checks with the new testbench
+--------------------------------------
+
+Sign-off's function checks (``--only lock,design,bench,gatesim,coverage,mutants``, each run with its own output folder) ran with the new testbenches (commit 9987a87) on the netlists of the released layouts in the working build. The synthesized netlists and final DEFs equal, by sha256, the inputs that the release runs of releases 1.2 and 1.3 recorded. The 1.0 GHz top of revision 1 has its final DEF as released (``36e4e222...``), and no release run on this machine recorded its synthesized netlist. Revision 2's synthesized netlist was not in the working build, so function-ncg_rev2-1 stopped at gate simulation, and the netlist was taken from make-signoff-4's build, where it equals the recorded input, for function-ncg_rev2-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (output folder build/signoff/func_NAME)
+     - Configuration
+     - Result
+     - Mutants drawn
+     - Survivors
+   * - function-ncg_slice-1
+     - ncg_slice
+     - all six checks PASS in 6 minutes at ``-j 5``; lines 99.4%, branches 98.3%
+     - all: 30 of 30 caught, one more proved equivalent; control: 20 of 20, one more equivalent. The step-counter mutant was drawn (control) and caught by ``test=flat_rate +seed=1`` of the top's testbench
+     - none
+   * - function-ncg-1
+     - ncg
+     - all six PASS in 11 minutes at ``-j 5``; lines 99.7%, branches 99.0%
+     - all: 29 of 30, one equivalent, one set aside by rule; control: 19 of 20, one equivalent. Line 179's other mutant (the value after ``if (take)`` inverted) was drawn and caught
+     - ``ncg_slice_load_port.sv:143`` and ``ncg_slice_output_fifo.sv:51``, the two described above
+   * - function-ncg_rev2-1
+     - ncg_rev2
+     - lock, design, bench, coverage PASS; gatesim ERROR (``files.synth: there is no file build/ncg_rev2/synth/synth.v``); mutants not reached
+     - not reached
+     -
+   * - function-ncg_rev2-2
+     - ncg_rev2
+     - all six PASS in 7 minutes at ``-j 8``; lines 99.7%, branches 99.0%
+     - as function-ncg-1: 29 of 30 and 19 of 20
+     - the same two
+   * - function-ncg_slice_1100-1
+     - ncg_slice_1100
+     - all six PASS in 6 minutes at ``-j 5``; lines 99.4%, branches 98.3%
+     - 30 of 30 and 20 of 20, as function-ncg_slice-1, the step-counter mutant caught by ``test=flat_rate +seed=1``
+     - none
+   * - function-ncg_1100-1
+     - ncg_1100
+     - all six PASS in 10 minutes at ``-j 5``; lines 99.7%, branches 99.0%
+     - 29 of 30 and 19 of 20, as function-ncg-1
+     - the same two
+
+Sign-off draws mutants from each expression's own text, so the grade's copies draw the same mutants as the 1.0 GHz configurations. In the slice's configurations the extra bench runs in coverage and mutants only, and sign-off notes that both bars are met by the top's testbench alone, which is what binds at a release.

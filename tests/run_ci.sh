@@ -24,6 +24,7 @@ step() {
 }
 
 step function signoff run signoff/ncg.toml --only lock,design,bench,coverage,mutants --out build/ci/function-run
+step slice_bench make slice-bench
 step rev2_source make rev2-source
 step rev2_function signoff run signoff/ncg_rev2.toml --only design,bench --out build/ci/rev2-function-run
 step slice_place make slice-place
