@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, again after the interface was written, a third time when the power grid changed, a fourth time before releases 1.1 and 1.2, and a fifth time before release 1.3, the speed grade at 1.1 GHz. Release 1.0 was also read as a hand-off, and its findings are listed with the fourth review, and release 1.2 was read before release 1.3. Each finding below is a failing case worked through the plan, the fix that the plan of record or the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=levels`` and so on).
+The plan was reviewed against the requirements before design work, again after the interface was written, a third time when the power grid changed, a fourth time before releases 1.1 and 1.2, and a fifth time before release 1.3, the speed grade at 1.1 GHz. Release 1.0 was also read as a hand-off, and its findings are listed with the fourth review, release 1.2 was read before release 1.3, and release 1.3 was read after it was released. Each finding below is a failing case worked through the plan, the fix that the plan of record or the interface took, and the test or run that covers it. Bench runs are named by their plusargs (``test=levels`` and so on).
 
 First review
 ------------
@@ -328,4 +328,37 @@ Reading of release 1.2
      - The range mapper's step-counter mutant survives, and the RTL's assertion of the nine-cycle bound counts with the same counter.
      - low
      - None in release 1.3, whose testbench is release 1.2's. The mutant stays a known weakness.
-     - runs/bench_and_mutants.rst and the README's open items.
+     - runs/bench_and_mutants.rst. Taken up after release 1.3 (R3-1).
+
+Reading of release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A copy of the RTL whose range mapper starts each walk a cycle late passes every run with every beat right, because nothing fixes when a beat is due. The RTL's assertion of the nine-cycle bound counts with the same step counter.
+     - medium
+     - The interface gives the latency of a request without contention at the slice and at the top, for each depth, and the specification derives it. Both testbenches time it at their own ports. The assertion stays as it is.
+     - The latency checks of the top's and the slice's testbenches. The mutant copy fails every run of both (latency-mutant-top, latency-mutant-slice), and function-ncg_slice-1 and function-ncg_slice_1100-1 catch the mutant.
+   * - R3-2
+     - Sign-off times no crosstalk, and at the top 528 feed-through bits switch every cycle on neighbouring M6 tracks while the steering's ``load_data`` trees run over the slices. Nothing bounded what coupling could cost.
+     - medium
+     - A bound on the released layouts of both grades, on sign-off's extraction with every coupling grounded at twice its value for setup and at none for hold (``make crosstalk``). Where it leaves ends below zero, the README's open items give them for the next layout.
+     - runs/crosstalk.rst: crosstalk-1000-3 and crosstalk-1100-3, with their calibration against sign-off at the extracted coupling, and crosstalk-bad-3 for the inputs that the bound refuses. The ends below zero stand in the README's open items.
+   * - R3-3
+     - Each grade's func file sources a shared file, so the views' script, which left ``set_driving_cell`` out line by line, passed the shared file's driving cell to the views' writer.
+     - low
+     - The script writes every sourced constraints file into its copy before leaving the driving cells out, and stops where one can't be left out. The views are unchanged, since this model writer does not count the driving cell.
+     - mend-rebuild-1: views of both grades equal byte for byte before and after, and three bad inputs stop the script (runs/views_and_tracks.rst).
+   * - R3-4
+     - On the 1.1 GHz top a repair inverter stands first on bit 99's stage output, and the feed-through report, which followed the first load of each net, traced 1,054 of 1,056 held wires.
+     - low
+     - The report follows every load, ends with a verdict and runs in the report stage, which stops on FAIL.
+     - mend-rebuild-1: 1,056 of 1,056 at both grades and on revision 2, and a moved M6 run fails the report (runs/views_and_tracks.rst).

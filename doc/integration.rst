@@ -355,4 +355,4 @@ What was not checked
 * The ``.odb`` files are in the layout tool's own format, which OpenROAD cannot read. Nothing in the hand-off set reads them.
 * The path from one engine's ``ft_out_*`` to an abutting engine's ``ft_in_*`` was not timed as one path. Each side was timed against its own 350 ps budget only.
 * The power is from activity without cell delays, so glitch power is left out. The IR analysis is static, with ideal supplies at the bumps.
-* Crosstalk was not timed. Sign-off counts coupling capacitance as grounded at its full value, with no switching windows, and the router's crosstalk cures were off at the top, since no limit asks for them. In the routed top of release 1.1 (``ncg_coupling.txt``, top-route-19), each feed-through bit keeps its own M6 track, six or seven tracks (0.384 or 0.448 um) from the next bit, and all 1,056 stage wires run on their bits' tracks. Other top wires use the tracks between the bits, 208 mm of them, 57 mm on a track directly beside a bit (the longest 174.5 um, the south branch of the clock trunk). Over the slices, 3,054 pairs of top nets run side by side on neighbouring tracks for 10 um or more, the longest 149.0 um on M7. In sign-off's extraction (top-signoff-9), coupling is 60% of the top's 128.4 pF of wire capacitance and up to 88% of a single net's own, 40.7 fF on a feed-through stage wire. A switching neighbour would take first from the 10.1 ps of hold at FF and the 79.6 ps of setup at SS that sign-off measured.
+* Crosstalk was not timed. Sign-off counts coupling capacitance as grounded at its full value, with no switching windows, and the router's crosstalk cures were off at the top, since no limit asks for them. In the routed top of release 1.1 (``ncg_coupling.txt``, top-route-19), each feed-through bit keeps its own M6 track, six or seven tracks (0.384 or 0.448 um) from the next bit, and all 1,056 stage wires run on their bits' tracks. Other top wires use the tracks between the bits, 208 mm of them, 57 mm on a track directly beside a bit (the longest 174.5 um, the south branch of the clock trunk). Over the slices, 3,054 pairs of top nets run side by side on neighbouring tracks for 10 um or more, the longest 149.0 um on M7. In sign-off's extraction (top-signoff-9), coupling is 60% of the top's 128.4 pF of wire capacitance and up to 88% of a single net's own, 40.7 fF on a feed-through stage wire. A switching neighbour would take first from the 10.1 ps of hold at FF and the 79.6 ps of setup at SS that sign-off measured. A bound on the released layouts, with every coupling grounded at twice its value for setup and at none for hold, reads the top's setup in ``func`` at -73.5 ps (revision 2) and -217.7 ps (1.1 GHz), on the long wires from the bands into the slices, and its hold at -11.9 and -17.0 ps, on scan inputs but for one ``out_credit`` end. Every feed-through segment keeps its margin under the bound. These are estimates and not sign-off figures (runs/crosstalk.rst).

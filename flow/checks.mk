@@ -121,3 +121,83 @@ ir-maps:
 	@for run in $(IR_MAP_RUNS); do for net in VDD VSS; do \
 		python3 -B signoff/checks/ir_map.py build/signoff/$$run/ir/$$net.voltage.csv $$net 0.7 runs/ir_$${run}_$$net.png --pixel 0.5 || exit 1; \
 	done; done
+
+# crosstalk bound on the grade's released layouts, from sign-off's extraction with its coupling at twice its value
+# for setup and at none for hold, at each level and flat, beside the same sessions at the extracted value
+CROSSTALK         ?= build/crosstalk/$(GRADE)
+CROSSTALK_TOP     ?= $(if $(GRADE_SUFFIX),$(TOP),$(REV2))
+CROSSTALK_TOP_RUN ?= $(if $(GRADE_SUFFIX),$(TOP_RUN),build/signoff/ncg_rev2)
+CROSSTALK_JOBS    ?= 4
+CROSSTALK_TIMER   := sta -threads 1 -no_init -no_splash -exit
+CROSSTALK_CASES   := ref bound split
+
+# copies of each SPEF with the coupling at none and at twice its value, and its coupling figures
+CROSSTALK_SPEF := $(foreach level,slice top,$(foreach corner,SS FF,$(CROSSTALK)/spef/$(level)_$(corner).json))
+
+$(CROSSTALK)/spef/slice_%.json: $(SLICE_RUN)/parasitics/%.spef $(CHECK_SCRIPTS)/crosstalk.py
+	@mkdir -p $(@D) && rm -f $@
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/crosstalk.py spef $< --prefix $(@D)/slice_$* --factors 0 2 --stats $@
+
+$(CROSSTALK)/spef/top_%.json: $(CROSSTALK_TOP_RUN)/parasitics/%.spef $(CHECK_SCRIPTS)/crosstalk.py
+	@mkdir -p $(@D) && rm -f $@
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/crosstalk.py spef $< --prefix $(@D)/top_$* --factors 0 2 --stats $@
+
+CROSSTALK_LIBERTY := $(foreach corner,SS FF,$(CROSSTALK)/liberty/asap7sc7p5t_SEQ_LVT_$(corner)_nldm_220123.lib)
+
+$(CROSSTALK_LIBERTY): flow/ncg/handoff_liberty.py
+	@python3 -B flow/ncg/handoff_liberty.py $(@D) $(CHECK_LIBERTY)/$(@F)
+
+# one session per level, mode, corner and case: LEVEL_MODE_CORNER_CASE
+# The split case reads twice the coupling on late paths and none on early paths, so that the capture clock of a
+# check takes the factor opposite to its data.
+CROSSTALK_SESSIONS := $(foreach level,slice top flat,$(foreach mode,func shift,$(foreach corner,SS FF, \
+	$(foreach case,$(CROSSTALK_CASES),$(CROSSTALK)/sessions/$(level)_$(mode)_$(corner)_$(case).tsv))))
+crosstalk_part     = $(word $(1),$(subst _, ,$*))
+crosstalk_factors  = $(if $(filter ref,$(1)),1 1,$(if $(filter split,$(1)),2 0,$(if $(filter SS,$(2)),2 2,0 0)))
+crosstalk_sdc      = $(if $(filter slice,$(1)),$(SLICE_RUN),$(CROSSTALK_TOP_RUN))/timing/$(2)/$(3)/effective.sdc
+
+$(CROSSTALK)/sessions/%.tsv: $(CROSSTALK_SPEF) $(CROSSTALK_LIBERTY) $(SLICE)/6_final.v $(CROSSTALK_TOP)/6_final.v $(CHECK_SCRIPTS)/crosstalk.tcl
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	env LEVEL=$(call crosstalk_part,1) MODE=$(call crosstalk_part,2) CORNER=$(call crosstalk_part,3) \
+		LATE=$(word 1,$(call crosstalk_factors,$(call crosstalk_part,4),$(call crosstalk_part,3))) \
+		EARLY=$(word 2,$(call crosstalk_factors,$(call crosstalk_part,4),$(call crosstalk_part,3))) \
+		SLICE_NETLIST=$(SLICE)/6_final.v TOP_NETLIST=$(CROSSTALK_TOP)/6_final.v \
+		SLICE_SPEF=$(SLICE_RUN)/parasitics/$(call crosstalk_part,3).spef \
+		TOP_SPEF=$(CROSSTALK_TOP_RUN)/parasitics/$(call crosstalk_part,3).spef SCALED=$(CROSSTALK)/spef \
+		VIEWS=$(SLICE_VIEWS_DIR)/ncg_slice_$(call crosstalk_part,3).lib LIBERTY=$(CROSSTALK)/liberty \
+		SDC=$(call crosstalk_sdc,$(call crosstalk_part,1),$(call crosstalk_part,2),$(call crosstalk_part,3)) \
+		TABLE=$(@:.tsv=.part) REPORT=$(@:.tsv=.rpt) $(CROSSTALK_TIMER) $(CHECK_SCRIPTS)/crosstalk.tcl > $(@:.tsv=.log) 2>&1; \
+	result=$$?; seconds=$$(( $$(date +%s) - start )); echo "seconds $$seconds" >> $(@:.tsv=.log); \
+	if [ $$result -eq 0 ] && grep -q '^DONE ' $(@:.tsv=.log); then \
+		mv $(@:.tsv=.part) $@; echo "$$(grep '^DONE ' $(@:.tsv=.log)) ($$seconds s)"; \
+	else \
+		rm -f $(@:.tsv=.part); grep -E '^FAIL ' $(@:.tsv=.log) || echo "FAIL crosstalk $*: no verdict, see $(@:.tsv=.log)"; exit 1; \
+	fi
+
+# Every session runs afresh, whatever the others give, and the summary fails on any that is missing.
+.PHONY: crosstalk crosstalk-bad
+crosstalk:
+	@rm -rf $(CROSSTALK)/sessions
+	-@$(MAKE) --no-print-directory -k -j $(CROSSTALK_JOBS) $(CROSSTALK_SESSIONS)
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/crosstalk.py summary $(CROSSTALK) --grade "$(GRADE) MHz, $(SLICE) and $(CROSSTALK_TOP)" \
+		--slice-run $(SLICE_RUN) --top-run $(CROSSTALK_TOP_RUN) --output $(CROSSTALK)/summary.rst > /dev/null
+	@echo "crosstalk: summary in $(CROSSTALK)/summary.rst"
+
+# each way that the bound can't be made must fail it: a SPEF without coupling, a loaded net without parasitics,
+# a missing netlist and constraints that time no path, on the slice at SS
+crosstalk_slice = env LEVEL=slice MODE=func CORNER=SS LATE=1 EARLY=1 SLICE_NETLIST=$(1) SLICE_SPEF=$(2) SDC=$(3) \
+	SCALED=$(CROSSTALK)/spef LIBERTY=$(CROSSTALK)/liberty TABLE=$(BAD)/$(4).tsv REPORT=$(BAD)/$(4).rpt \
+	$(CROSSTALK_TIMER) $(CHECK_SCRIPTS)/crosstalk.tcl
+
+crosstalk-bad: BAD := $(CROSSTALK)/bad
+crosstalk-bad: $(CROSSTALK_LIBERTY)
+	@mkdir -p $(BAD)
+	@awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } !(cap && NF == 4)' $(SLICE_RUN)/parasitics/SS.spef > $(BAD)/slice_uncoupled.spef
+	@$(call must_fail,crosstalk_uncoupled,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/crosstalk.py spef $(BAD)/slice_uncoupled.spef \
+		--prefix $(BAD)/slice_uncoupled --stats $(BAD)/slice_uncoupled.json,holds no non-zero coupling)
+	@awk '/^\*D_NET/ && !cut { skip = 1; cut = 1 } !skip; /^\*END/ { skip = 0 }' $(SLICE_RUN)/parasitics/SS.spef > $(BAD)/slice_net_left_out.spef
+	@$(call must_fail,crosstalk_unannotated,$(call crosstalk_slice,$(SLICE)/6_final.v,$(BAD)/slice_net_left_out.spef,$(SLICE_RUN)/timing/func/SS/effective.sdc,unannotated),without parasitics have loads)
+	@$(call must_fail,crosstalk_missing,$(call crosstalk_slice,$(BAD)/missing.v,$(SLICE_RUN)/parasitics/SS.spef,$(SLICE_RUN)/timing/func/SS/effective.sdc,missing),missing.v does not exist)
+	@: > $(BAD)/empty.sdc
+	@$(call must_fail,crosstalk_untimed,$(call crosstalk_slice,$(SLICE)/6_final.v,$(SLICE_RUN)/parasitics/SS.spef,$(BAD)/empty.sdc,untimed),no timed path found)

@@ -1096,3 +1096,43 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - views_and_tracks.rst
+   * - latency-mutant-top, latency-mutant-slice
+     - both
+     - ``--only design,bench`` of the top's and the slice's configurations on a copy of the RTL with the range mapper's step-counter mutant: FAIL, 12 of 12 runs on the latency check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench_and_mutants.rst
+   * - function-ncg_slice-1, function-ncg-1, function-ncg_rev2-2, function-ncg_slice_1100-1, function-ncg_1100-1
+     - both
+     - ``--only lock,design,bench,gatesim,coverage,mutants`` with the latency checks, on the released layouts' netlists: PASS in all five (function-ncg_rev2-1 stopped at gatesim on a missing netlist)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench_and_mutants.rst
+   * - crosstalk-1000-3
+     - both
+     - crosstalk bound on the 1.0 GHz slice and revision 2's top, flat as well; setup and hold of the top under the bound, at the extracted coupling sign-off's figures on every end
+     - -73.5
+     - not read
+     - -11.9
+     - not run
+     - not run
+     - 132,782 die
+     - crosstalk.rst
+   * - crosstalk-1100-3
+     - both
+     - the same on the 1.1 GHz slice and top
+     - -217.7
+     - not read
+     - -17.0
+     - not run
+     - not run
+     - 132,782 die
+     - crosstalk.rst
