@@ -362,3 +362,8 @@ Reading of release 1.3
      - low
      - The report follows every load, ends with a verdict and runs in the report stage, which stops on FAIL.
      - mend-rebuild-1: 1,056 of 1,056 at both grades and on revision 2, and a moved M6 run fails the report (runs/views_and_tracks.rst).
+   * - R3-5
+     - In ``shift`` the clock gates' test enable is held high, and the kit's sequential library then passes no clock through a gate, so the flat timing check timed only the registers behind no gate (15,655 of 67,361 hold ends of the 1.1 GHz flat design at FF).
+     - low
+     - The check reads a copy of the sequential library with the gates' open arc freed of its condition, as the hand-off's views and the crosstalk sessions do.
+     - flat-rev2-1 and flat-1100-1, which give the crosstalk sessions' flat figures at the extracted coupling in both modes.

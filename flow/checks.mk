@@ -37,9 +37,17 @@ check-scan:
 	exit $$status
 
 # flat timing: setup at SS and hold at FF in both modes, one session each
+# The sequential library is a copy whose clock gates pass the clock with their test enable held high, as sign-off
+# times them.
+CHECK_SEQUENTIAL := $(foreach corner,SS FF,$(CHECKS)/liberty/asap7sc7p5t_SEQ_LVT_$(corner)_nldm_220123.lib)
+
+$(CHECK_SEQUENTIAL): flow/ncg/handoff_liberty.py
+	@python3 -B flow/ncg/handoff_liberty.py $(@D) $(CHECK_LIBERTY)/$(@F)
+
 flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 	for mode in func shift; do for corner in SS FF; do \
 		env MODE=$$mode CORNER=$$corner SLICE_NETLIST=$(1) TOP_NETLIST=$(2) SLICE_SPEF=$(3) TOP_SPEF=$(4) \
+			SEQUENTIAL=$(CHECKS)/liberty \
 			CLOCKS=$(5) PARASITICS="$(6)" REPORT=$(CHECKS)/flat/$(7)$${mode}_$$corner.rpt SDC=$(8) \
 			sta -no_init -no_splash -exit $(CHECK_SCRIPTS)/flat_timing.tcl > $(CHECKS)/flat/$(7)$${mode}_$$corner.log 2>&1; \
 		result=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS)/flat/$(7)$${mode}_$$corner.log || \
@@ -47,7 +55,7 @@ flat_timing = status=0; mkdir -p $(CHECKS)/flat; \
 		grep -qE '^PASS ' $(CHECKS)/flat/$(7)$${mode}_$$corner.log && [ $$result -eq 0 ] || status=1; \
 	done; done; exit $$status
 
-check-flat:
+check-flat: $(CHECK_SEQUENTIAL)
 	@$(call flat_timing,$(SLICE)/6_final.v,$(CHECK_TOP)/6_final.v,$(SLICE_RUN)/parasitics/$$corner.spef,$(CHECK_TOP_RUN)/parasitics/$$corner.spef,propagated,extracted by sign-off,,$(CHECK_TOP_RUN)/timing/$$mode/$$corner/effective.sdc)
 
 # a trial on the placed levels, with parasitics estimated from placement and ideal clocks
@@ -62,7 +70,7 @@ $(CHECK_ESTIMATES)/ncg.spef: $(TOP)/4_place.def $(CHECK_SCRIPTS)/estimate_parasi
 	env MACROS= SLICE_LEF=$(USED_VIEWS)/ncg_slice.lef SLICE_LIBERTY=$(USED_VIEWS)/ncg_slice_SS.lib SIGNAL_LAYERS="M4 M5 M6 M7" \
 		DEF=$< SPEF=$@ openroad -no_init -no_splash -exit $(CHECK_SCRIPTS)/estimate_parasitics.tcl > $@.log 2>&1
 
-check-flat-estimate: $(CHECK_ESTIMATES)/ncg_slice.spef $(CHECK_ESTIMATES)/ncg.spef
+check-flat-estimate: $(CHECK_ESTIMATES)/ncg_slice.spef $(CHECK_ESTIMATES)/ncg.spef $(CHECK_SEQUENTIAL)
 	@$(call flat_timing,$(SLICE)/4_place.v,$(TOP)/4_place.v,$(CHECK_ESTIMATES)/ncg_slice.spef,$(CHECK_ESTIMATES)/ncg.spef,ideal,placed netlists with parasitics estimated from placement (no sign-off extraction),estimate_)
 
 check-ir:
@@ -88,7 +96,7 @@ must_fail = if ( $(2) ) > $(BAD)/$(1).log 2>&1; then echo "FAIL $(1): the check 
 	elif grep -qE '$(3)' $(BAD)/$(1).log; then grep -E '^(FAIL|    )' $(BAD)/$(1).log | head -n 4; echo "PASS $(1): the check failed on its bad input"; \
 	else echo "FAIL $(1): the check failed for another reason, see $(BAD)/$(1).log"; exit 1; fi
 
-own-checks-bad:
+own-checks-bad: $(CHECK_SEQUENTIAL)
 	@mkdir -p $(BAD)
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py slvt $(CHECK_SLICE_NETLIST) $(BAD)/slice_slvt.v
 	@$(call must_fail,vt,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/vt_share.py --slice $(BAD)/slice_slvt.v --top $(CHECK_TOP_NETLIST),^FAIL vt slice)

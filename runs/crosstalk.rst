@@ -42,7 +42,7 @@ Grade  Level  Coupling entries  Non-zero  Coupling pF  Wire pF  Share
 Calibration
 -----------
 
-At factor 1 the sessions give sign-off's own figures. At both levels of both grades, in both modes, the worst setup at SS and the worst hold at FF equal those of sign-off's ``report.json``, and every end's slack equals that of sign-off's timing table within 0.005 ps, with the same number of ends. The flat sessions have no sign-off figure. They give the flat timing check's recorded figures at 1.0 GHz (setup +79.6 ps, across the boundary +114.8 ps, hold +10.1 ps and +19.0 ps in ``func``) and at 1.1 GHz (+37.8, +69.5, +10.0 and +12.9 ps), but in ``shift`` they read hold across the boundary at +19.0 ps (1.0 GHz) and +12.9 ps (1.1 GHz) where the check recorded +19.5 and +18.7 ps, and +10.0 ps overall at 1.1 GHz where it recorded +10.3 ps. The check reads the kit's sequential library, in which a clock gate whose test enable is held high passes no clock, so in ``shift`` it times 15,655 hold ends of the 1.1 GHz flat design at FF where these sessions time 67,361. A scratch session with the kit's library gave +10.3 and +18.7 ps again.
+At factor 1 the sessions give sign-off's own figures. At both levels of both grades, in both modes, the worst setup at SS and the worst hold at FF equal those of sign-off's ``report.json``, and every end's slack equals that of sign-off's timing table within 0.005 ps, with the same number of ends. The flat sessions have no sign-off figure. They give the flat timing check's recorded figures at 1.0 GHz (setup +79.6 ps, across the boundary +114.8 ps, hold +10.1 ps and +19.0 ps in ``func``) and at 1.1 GHz (+37.8, +69.5, +10.0 and +12.9 ps), but in ``shift`` they read hold across the boundary at +19.0 ps (1.0 GHz) and +12.9 ps (1.1 GHz) where the check recorded +19.5 and +18.7 ps, and +10.0 ps overall at 1.1 GHz where it recorded +10.3 ps. The check reads the kit's sequential library, in which a clock gate whose test enable is held high passes no clock, so in ``shift`` it times 15,655 hold ends of the 1.1 GHz flat design at FF where these sessions time 67,361. A scratch session with the kit's library gave +10.3 and +18.7 ps again. The check now reads the same copy of the sequential library as these sessions, and on the released layouts it gives their figures in both modes (flat-rev2-1 with revision 2's top and flat-1100-1): hold in ``shift`` +10.1 ps and +10.0 ps, and +19.0 and +12.9 ps across the slice boundary.
 
 Results
 -------

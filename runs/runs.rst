@@ -1136,3 +1136,13 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - crosstalk.rst
+   * - flat-rev2-1, flat-1100-1
+     - both
+     - check-flat with the sequential library whose clock gates pass the clock in shift, on revision 2's top and the 1.1 GHz top with their sign-off runs: PASS in both modes, func as before, shift hold +10.1 and +10.0 ps (+19.0 and +12.9 ps across the slice boundary)
+     - +79.6, +37.8
+     - not read
+     - +10.1, +10.0
+     - not run
+     - not run
+     - 132,782 die
+     - crosstalk.rst

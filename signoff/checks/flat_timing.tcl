@@ -11,9 +11,25 @@ foreach name {SLICE_NETLIST TOP_NETLIST SLICE_SPEF TOP_SPEF SDC} {
     }
 }
 
+# The sequential library comes from a copy whose clock gates pass the clock while their test enable is held
+# high. With the kit's own, every register behind a gate goes untimed in shift.
 source flow/lib/platform.tcl
 set macros {fakeram7_256x32 fakeram_256x64 fakeram_256x128}
-read_timing $corner $macros
+set sequential $::env(SEQUENTIAL)/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+if {![file exists $sequential]} {
+    puts "FAIL $label: $sequential does not exist"
+    exit 1
+}
+read_liberty $sequential
+foreach flavour {LVT RVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+        read_liberty $nldm/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
+    }
+}
+foreach macro $macros {
+    read_liberty $nldm/$macro.lib
+}
 read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design ncg
