@@ -144,4 +144,65 @@ Sign-off's function checks (``--only lock,design,bench,gatesim,coverage,mutants`
      - 29 of 30 and 19 of 20, as function-ncg-1
      - the same two
 
-Sign-off draws mutants from each expression's own text, so the grade's copies draw the same mutants as the 1.0 GHz configurations. In the slice's configurations the extra bench runs in coverage and mutants only, and sign-off notes that both bars are met by the top's testbench alone, which is what binds at a release.
+.. list-table:: Mutants drawn by module (over all modules, and in control logic), from each run's mutants.csv
+   :header-rows: 1
+
+   * - Module
+     - Slice configurations (ncg_slice, ncg_slice_1100)
+     - Top configurations (ncg, ncg_rev2, ncg_1100)
+   * - ``ncg_slice_copier``
+     - 5 and 3
+     - 1 and 4
+   * - ``ncg_slice_range_mapper``
+     - 6 and 2
+     - 7 and 6
+   * - ``ncg_slice_level_decoder``
+     - 10 and 8
+     - 4 and 5
+   * - ``ncg_slice_output_fifo``
+     - 3 and 0
+     - 1 and 1
+   * - ``ncg_slice_load_port``
+     - 1 and 7
+     - 1 and 3
+   * - ``ncg_slice``
+     - 1 and 1
+     - 1 and 0
+   * - ``ncg_slice_value_fetch``
+     - 1 and 0
+     - 1 and 0
+   * - the three memory wrappers
+     - 3 and 0
+     - 3 and 0
+   * - ``ncg_clock_gate``
+     - 1 and 0
+     - 1 and 0
+   * - ``ncg_dispatcher``
+     - 0 and 0
+     - 3 and 0
+   * - ``ncg_page_steering``
+     - 0 and 0
+     - 1 and 1
+   * - ``ncg_register_port``
+     - 0 and 0
+     - 1 and 1
+   * - ``ncg_row_assembler``
+     - 0 and 0
+     - 1 and 0
+   * - ``ncg_beat_mirror``
+     - 0 and 0
+     - 1 and 0
+   * - ``ncg_reset``
+     - 0 and 0
+     - 1 and 0
+   * - ``ncg_sync``
+     - 0 and 0
+     - 1 and 0
+   * - ``ncg_feed_stage``
+     - 0 and 0
+     - 1 and 0
+   * - memory writes named by their logic (steering, range mapper)
+     - 0 and 0
+     - 2 and 0
+
+Each count includes the mutants that a proof showed equivalent and, at the top, the one set aside by rule, each of which sign-off replaced by another draw. Sign-off draws mutants from each expression's own text, so the grade's copies draw the same mutants as the 1.0 GHz configurations. In the slice's configurations the extra bench runs in coverage and mutants only, and sign-off notes that both bars are met by the top's testbench alone, which is what binds at a release.
