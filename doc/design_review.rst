@@ -33,7 +33,7 @@ First review
    * - DR-4
      - Per-row groups fill 6 of 12 lanes for columns with 3, 1, 1, 1 beats a row.
      - medium
-     - Per-request groups leave empty lanes only at a request's tail.
+     - Per-request groups leave empty lanes only in the last output beat of a group whose beat count is not a multiple of four, so four active columns fill every beat while all four streams last.
      - ``test=workload`` prints ``output_lane_fill_pct``.
    * - DR-5
      - A request offered just after ``rst_n`` falls is accepted and lost, ``reg_ack`` rises in a core reset, and a gated register misses its synchronous reset.

@@ -20,7 +20,7 @@ Clocks and resets
    * - ``reg_rst_n``
      - Register-port reset, active low, asynchronous to both clocks.
 
-Both edges of each reset are synchronized into every clock that uses it by two flip-flops that sample the reset as data. No register has an asynchronous reset, and a port mask and the logic behind it enter and leave reset at the same clock edge. The clock must run while a reset is asserted. ``rst_n`` must stay low for at least four ``clk`` cycles and four ``reg_clk`` cycles (40 ns), and ``reg_rst_n`` for at least four ``reg_clk`` cycles. A shorter pulse may be missed.
+Both edges of each reset are synchronized into every clock that uses it by two flip-flops that sample the reset as data. No register has an asynchronous reset, and a port mask and the logic behind it enter and leave reset at the same clock edge. The clock must run while a reset is asserted. ``reg_clk`` may stop while no register transfer is open and neither reset is asserted. ``rst_n`` must stay low for at least four ``clk`` cycles and four ``reg_clk`` cycles (40 ns), and ``reg_rst_n`` for at least four ``reg_clk`` cycles. A shorter pulse may be missed.
 
 Core reset timing
 ~~~~~~~~~~~~~~~~~
@@ -44,13 +44,13 @@ What a reset does
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - Drops the requests in the queue and in the slices, the loads in progress and every beat not yet sent. Every page becomes invalid (the memories keep their contents, which are never read again before a new load). The output credit count returns to 0. REQUESTS, BEATS, ERRORS and COLUMN_ENABLE return to their reset values. ``reg_ack`` is held low. A register transfer that is open is performed after the reset ends. The feed-through keeps running.
+     - Drops the requests in the queue and in the slices, the loads in progress and every beat not yet sent. Every page becomes invalid (the memories keep their contents, which are never read again before a new load). The output credit count returns to 0. REQUESTS, BEATS, ERRORS and COLUMN_ENABLE return to their reset values. ``reg_ack`` is held low. A register transfer that is still open when the reset ends is performed then, again if the core had performed it at edges A to A + 3. One acknowledged before ``reg_ack`` falls was performed before the reset, which undoes a COLUMN_ENABLE write. The feed-through keeps running.
    * - ``reg_rst_n`` alone
      - Drops an open register handshake (``reg_ack`` low). A write that the core has already performed stands. The ``clk`` domain runs on.
    * - Both
      - The union of the two.
 
-After a core reset, page steering accepts page beats and discards them until a beat with ``page_region`` 0 (a descriptor) is presented, so a load that the reset interrupted never makes a page valid. That beat starts a load.
+After a core reset, page steering accepts page beats and discards them, without setting ``stat_error``, until a beat with ``page_region`` 0 (a descriptor) is presented, so a load that the reset interrupted never makes a page valid. That beat starts a load.
 
 Top-level ports
 ---------------
@@ -236,12 +236,12 @@ A request is taken in the cycle in which ``req_valid`` and ``req_ready`` are bot
    * - [47:40]
      - ``tag``, returned with every output beat of the request
 
-The active columns of a request are ``column_mask`` AND the COLUMN_ENABLE register, taken when the request is accepted. Requests leave in the order in which they were accepted.
+The active columns of a request are ``column_mask`` AND the COLUMN_ENABLE register, taken when the request is accepted, and none when ``row_count`` is 0. Requests leave in the order in which they were accepted.
 
 Page-load link
 ~~~~~~~~~~~~~~
 
-A beat is taken in the cycle in which ``page_valid`` and ``page_ready`` are both high. A load is a run of beats to one slice that begins with a descriptor beat and ends with ``page_last``. The beats of one load are contiguous on the link. ``page_ready`` never depends on the same cycle's inputs.
+A beat is taken in the cycle in which ``page_valid`` and ``page_ready`` are both high. A load is a run of beats to one slice that begins with a descriptor beat and ends with ``page_last``. A load holds exactly one descriptor beat, its first. The beats of one load are not interleaved with another load's, and ``page_valid`` may be low between them. ``page_ready`` never depends on the same cycle's inputs.
 
 Output link
 ~~~~~~~~~~~
@@ -349,7 +349,7 @@ The levels follow the usual repetition and definition encoding of nested columns
 * The entry holds a value when ``def`` >= ``leaf_def`` (the valid bit).
 * The entry starts a row when ``rep`` is 0.
 
-A well-formed page holds the following. Word r of the level-0 memory (r = 0 to ``row_count``) describes row r: ``first_child`` counts the s[0] bits of the rows before it, ``first_entry`` is the index of its first entry and ``first_value_byte`` counts the value bytes of the rows before it. Word ``row_count`` therefore gives the end of the last row, with ``first_entry`` taken modulo 2,048 and ``first_value_byte`` modulo 8,192. Word j of the level-1 memory describes the j-th element of the level-0 lists in the same way, with ``first_child`` counting s[1] bits, and level 2 follows from level 1 alike. Each level memory has one word past its last element. A flat column uses only the level-0 memory, with ``first_child`` 0. The values of the valid entries lie packed in entry order from byte 0, each in 1 << w bytes, least significant byte first.
+A well-formed page holds the following. Word r of the level-0 memory (r = 0 to ``row_count``) describes row r: ``first_child`` counts the s[0] bits of the rows before it, ``first_entry`` is the index of its first entry and ``first_value_byte`` counts the value bytes of the rows before it. Word ``row_count`` therefore gives the end of the last row, with ``first_entry`` taken modulo 2,048 and ``first_value_byte`` modulo 8,192. Row 0's first entry can be any index, and entry indices wrap from 2,047 to 0. Word j of the level-1 memory describes the j-th element of the level-0 lists in the same way, with ``first_child`` counting s[1] bits, and level 2 follows from level 1 alike. Each level memory has one word past its last element. A flat column uses only the level-0 memory, with ``first_child`` 0. The values of the valid entries lie packed in entry order from byte 0, each in 1 << w bytes, least significant byte first.
 
 Load outcomes
 ~~~~~~~~~~~~~
@@ -372,7 +372,7 @@ Load outcomes
    * - A beat that arrives outside a load that began with a descriptor
      - The beat is dropped, the page becomes invalid and ``stat_error`` is set.
 
-A malformed beat ends its load: the load's remaining beats are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. ``stat_error`` is cleared by the next descriptor beat and by a core reset. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
+A malformed beat ends its load: the load's remaining beats, descriptor beats among them, are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. ``stat_error`` is cleared by the next descriptor beat and by a core reset. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
 
 Output streams
 --------------
@@ -416,7 +416,7 @@ Header beat
    * - [31:20]
      - ``row_count`` of the request
    * - [33:32]
-     - depth of the page (0 for a missing page)
+     - depth of the page (0 when the page is not valid)
    * - [53:34], [73:54], [93:74]
      - start of the running offsets of levels 0, 1 and 2
    * - [101:94]
@@ -451,7 +451,7 @@ One level beat follows for each level-memory word that holds an entry of the req
    * - [19:0], [39:20], [59:40]
      - running offset of levels 0, 1 and 2 before the word's first entry in the request (0 for L >= D)
    * - [67:60], [75:68], [83:76]
-     - start bits s[0], s[1] and s[2], bit j for entry j of the word
+     - start bits s[0], s[1] and s[2], bit j for entry j of the word (zero outside the entry mask and for levels at or above the depth)
    * - [91:84]
      - valid bits (zero outside the entry mask)
    * - [99:92]
@@ -473,14 +473,14 @@ The request's values are the B bytes from its first value byte, where B sums 1 <
 Output beats
 ~~~~~~~~~~~~
 
-Requests leave in acceptance order. Within a request, group k is the k-th beat of every active column whose stream is longer than k, in ascending column order. Group k leaves as ceil(n / 4) output beats for its n beats, lanes 0 to 3 filled in order, so four active columns fill every beat and eight fill two. Unused lanes are zero, sideband included. Groups leave in order of k, and every output beat of the request carries its tag on ``out_tag``. Because every active column sends at least a header beat, empty lanes appear only at the tail of a request, where the shorter streams have ended.
+Requests leave in acceptance order. Within a request, group k is the k-th beat of every active column whose stream is longer than k, in ascending column order. Group k leaves as ceil(n / 4) output beats for its n beats, lanes 0 to 3 filled in order, so four active columns fill every beat and eight fill two. Unused lanes are zero, sideband included. Groups leave in order of k, and every output beat of the request carries its tag on ``out_tag``. The last output beat of a group has empty lanes when n is not a multiple of four.
 
 A request with a ``row_count`` of 0 or no active column sends no slice command. It leaves as one output beat whose lanes are all empty and whose lane-0 sideband has only request end set.
 
 Ordering of loads and requests
 ------------------------------
 
-A request is accepted in the cycle in which the request link takes it. A load is first presented in the cycle in which its first beat is on the page link with ``page_valid`` high, whether or not ``page_ready`` is high.
+A request is accepted in the cycle in which the request link takes it. A load is first presented in the cycle in which its first beat is on the page link with ``page_valid`` high, whether or not ``page_ready`` is high. A load whose first beat is on the link before edge 4 of Core reset timing counts as first presented at edge 4.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +488,7 @@ A request is accepted in the cycle in which the request link takes it. A load is
    * - Case
      - Outcome
    * - A load is first presented before a request is accepted, and the request has the load's slice active
-     - The request waits in the queue until the load's last beat is written, and sees the new page.
+     - The request waits in the queue until the load's last beat is written or dropped, and sees the page as the load leaves it.
    * - A load is first presented in the cycle in which a request is accepted, or later
      - The request is the older. The load waits until the request has finished reading the slice, and the request sees the old page.
    * - A request is accepted while load L1 is in progress on one of its columns, and load L2 to another of its columns is first presented later
@@ -578,7 +578,7 @@ The following cost the request nothing: a load to a column that is not active, a
 Register port
 -------------
 
-The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, waits for ``reg_ack``, takes ``reg_rdata`` after a read, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next transfer. Each handshake performs exactly one access, in the ``clk`` domain, at the first ``clk`` edge at which the synchronized request is high and not yet acknowledged and the core is out of reset. A read loads the read-data holding register, and a write leaves it unchanged. ``reg_rdata`` comes from that register, which changes only while ``reg_ack`` is low. ``reg_ack`` falls two to three ``reg_clk`` edges after either reset is asserted.
+The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable, waits for ``reg_ack``, takes ``reg_rdata`` after a read, drops ``reg_req``, and waits for ``reg_ack`` to fall before the next transfer. Each handshake performs exactly one access, except across a core reset (What a reset does). The access is made in the ``clk`` domain, at the first ``clk`` edge at which the synchronized request is high and not yet acknowledged and the core is out of reset. A read loads the read-data holding register, and a write leaves it unchanged. ``reg_rdata`` comes from that register, which changes only while ``reg_ack`` is low. ``reg_ack`` falls two to three ``reg_clk`` edges after either reset is asserted. A ``reg_req`` held high through ``reg_rst_n`` is acknowledged after the release, and its access is made once.
 
 REQUESTS and BEATS count the output beat of a request that sends no slice command. ERRORS counts header lanes, so one output beat can add up to four. The STATUS bits are sampled one ``clk`` cycle before the access, and bits 24 and 25 cover the request queue only. Bit 25 is set while the queue holds four requests, so that ``req_ready`` is low for want of room. A core reset empties the queue.
 
