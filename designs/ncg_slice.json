@@ -62,7 +62,7 @@
       "+test=registers +seed=1",
       "+test=flat_rate +seed=1",
       "+test=workload +seed=1",
-      "+test=stress +seed=3"
+      "+test=malformed +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

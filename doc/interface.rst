@@ -372,7 +372,7 @@ Load outcomes
    * - A beat that arrives outside a load that began with a descriptor
      - The beat is dropped, the page becomes invalid and ``stat_error`` is set.
 
-A malformed beat ends its load: the load's remaining beats, descriptor beats among them, are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. ``stat_error`` is cleared by the next descriptor beat and by a core reset. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
+A malformed beat ends its load: the load's remaining beats, descriptor beats among them, are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. A descriptor beat that is not dropped sets ``stat_error`` when its width code is above 4 and clears it otherwise, and a core reset clears it. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
 
 Output streams
 --------------

@@ -1,6 +1,6 @@
 diff -ruN a/tb/ncg_model_pkg.sv b/tb/ncg_model_pkg.sv
---- a/tb/ncg_model_pkg.sv	2026-12-21 21:35:21.630706350 +0000
-+++ b/tb/ncg_model_pkg.sv	2026-12-21 21:35:21.636190447 +0000
+--- a/tb/ncg_model_pkg.sv	2026-12-22 05:32:45.750306074 +0000
++++ b/tb/ncg_model_pkg.sv	2026-12-22 05:32:46.734682446 +0000
 @@ -1,7 +1,8 @@
  package ncg_model_pkg;
  
@@ -12,8 +12,8 @@ diff -ruN a/tb/ncg_model_pkg.sv b/tb/ncg_model_pkg.sv
    localparam logic [1:0] KIND_HEADER = 2'd0;
    localparam logic [1:0] KIND_LEVEL = 2'd1;
 diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
---- a/tb/ncg_tb.sv	2026-12-21 21:35:21.630582517 +0000
-+++ b/tb/ncg_tb.sv	2026-12-21 21:35:21.802196698 +0000
+--- a/tb/ncg_tb.sv	2026-12-22 05:32:45.750438763 +0000
++++ b/tb/ncg_tb.sv	2026-12-22 05:32:52.200662041 +0000
 @@ -155,6 +155,28 @@
    longint last_present_cycle = -1;
    longint last_beat_cycle = 0;
@@ -43,8 +43,8 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    request_t req_pending[$];
    bit req_pause = 0;
    bit req_drop = 0;
-@@ -257,6 +279,15 @@
-       model_page[slice] = load.leaves_page() ? load.page : null;
+@@ -258,6 +280,15 @@
+     model_page[slice] = load.leaves_page() ? load.page : null;
    endfunction
  
 +  // the load in progress on an active column that a request taken now waits for, while its last beat is still to come
@@ -59,7 +59,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    // every load to an active column that began before now has been written into its slice
    function automatic bit loads_settled(logic [7:0] active);
      int id;
-@@ -296,6 +327,8 @@
+@@ -297,6 +328,8 @@
      count_requests = 0;
      count_beats = 0;
      count_errors = 0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      if (page_valid && page_now.first && !page_taken)
        page_presented = 0;
    endfunction
-@@ -304,6 +337,7 @@
+@@ -305,6 +338,7 @@
      bit flush_edge;
      out_beat_t want;
      request_t request;
@@ -76,7 +76,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      latency_t timing;
      logic [527:0] ft_now;
  
-@@ -413,6 +447,9 @@
+@@ -414,6 +448,9 @@
        if (!running)
          fail("request accepted in reset");
        request = req_data;
@@ -86,7 +86,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
        timing.accepted = cycle;
        timing.first_beat = beats_total + expected.size();
        timing.tag = request.tag;
-@@ -452,6 +489,34 @@
+@@ -453,6 +490,34 @@
        end
      end
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      // feed-through delay of three cycles
      ft_now = {ft_out_ctrl, ft_out_data};
      if (cycle > 4 && ft_now !== ft_history[(cycle + 1) % 4]) begin
-@@ -605,6 +670,9 @@
+@@ -606,6 +671,9 @@
        if (reg_abort_edges > 8 && $isunknown(reg_ack))
          fail("reg_ack unknown");
      end
@@ -131,7 +131,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      reg_ack_previous = reg_ack === 1'b1;
    end
  
-@@ -804,8 +872,71 @@
+@@ -805,8 +873,71 @@
      return valid;
    endfunction
  
@@ -204,7 +204,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic check_counters();
-@@ -978,6 +1109,234 @@
+@@ -979,6 +1110,234 @@
        fail("second beat after the core reset missing");
    endtask
  
@@ -439,7 +439,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    // tests
  
    task automatic load_all(ncg_page pages[8]);
-@@ -1139,16 +1498,21 @@
+@@ -1140,16 +1499,21 @@
  
    task automatic background_reader();
      logic [31:0] data;
@@ -470,7 +470,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
        background_count++;
        repeat ($urandom_range(60))
          @(posedge reg_clk);
-@@ -1393,6 +1757,11 @@
+@@ -1394,6 +1758,11 @@
      wait_quiet();
      check_status_idle();
      check_counters();
@@ -482,7 +482,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic test_fullpage();
-@@ -1522,6 +1891,14 @@
+@@ -1523,6 +1892,14 @@
      wait_quiet();
      check_status_idle();
      check_counters();
@@ -497,7 +497,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
    endtask
  
    task automatic test_registers();
-@@ -1529,6 +1906,7 @@
+@@ -1530,6 +1907,7 @@
      logic [19:0] base_row;
      logic [31:0] data;
      logic [7:0] busy_care;
@@ -505,7 +505,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      int waited;
  
      base_row = 20'($urandom_range(20'hF_0000, 20'h0_0100));
-@@ -1591,7 +1969,7 @@
+@@ -1592,7 +1970,7 @@
      credit_mode = 0;
      push_request(base_row, 255, 8'h08);
      wait_cycles(300);
@@ -514,7 +514,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      if (data[23:0] !== {model_error, 8'h08, model_pages_valid()})
        fail($sformatf("STATUS with slice 3 held reads %h, expected [23:0] %h", data,
                       {model_error, 8'h08, model_pages_valid()}));
-@@ -1600,7 +1978,7 @@
+@@ -1601,7 +1979,7 @@
      credit_mode = 0;
      push_request(base_row, 255, 8'hFF);
      wait_cycles(300);
@@ -523,7 +523,7 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
      busy_care = ~(model_enable & ~model_pages_valid());
      if ((data[15:8] & busy_care) !== (model_enable & model_pages_valid() & busy_care) ||
          data[7:0] !== model_pages_valid() || data[23:16] !== model_error)
-@@ -1686,6 +2064,9 @@
+@@ -1687,6 +2065,9 @@
      check_status_idle();
      check_counters();
      reg_expect(ADDR_COLUMN_ENABLE, 32'h0000_007A, "COLUMN_ENABLE at the end");
@@ -532,8 +532,35 @@ diff -ruN a/tb/ncg_tb.sv b/tb/ncg_tb.sv
 +    check_counters();
    endtask
  
-   task automatic measure(string label, int window);
-@@ -1854,6 +2235,8 @@
+   // loads in which a malformed beat is followed by a legal descriptor beat and the load's last beat. A malformed
+@@ -1699,12 +2080,13 @@
+   // after its last load, then the whole word against the model
+   task automatic check_load_status(logic [7:0] slices, logic [7:0] want_valid, int kind_of [8], string when);
+     logic [31:0] data;
++    bit settled;
+     string wrong;
+     for (int s = 0; s < 8; s++)
+       if (slices[s] && ((model_page[s] != null) != want_valid[s] || model_error[s] != !want_valid[s]))
+         fail($sformatf("model: slice %0d after a load (%s) has page valid %b and stat_error %b, the specification %b and %b",
+                        s, load_kind_name(kind_of[s]), model_page[s] != null, model_error[s], want_valid[s], !want_valid[s]));
+-    reg_read_word(ADDR_STATUS, data);
++    read_status(data, settled);
+     wrong = "";
+     for (int s = 0; s < 8; s++)
+       if (slices[s] && (data[s] !== want_valid[s] || data[16 + s] !== !want_valid[s]))
+@@ -1713,9 +2095,9 @@
+                                   !want_valid[s])};
+     if (wrong != "")
+       fail($sformatf("STATUS reads %h %s%s", data, when, wrong));
+-    if (data !== {7'd0, 1'b1, model_error, 8'h00, model_pages_valid()})
++    if (data !== {6'd0, 1'b0, 1'b1, model_error, 8'h00, model_pages_valid()})
+       fail($sformatf("register STATUS (01) reads %h %s, expected %h", data, when,
+-                     {7'd0, 1'b1, model_error, 8'h00, model_pages_valid()}));
++                     {6'd0, 1'b0, 1'b1, model_error, 8'h00, model_pages_valid()}));
+   endtask
+ 
+   // a request inside the pages' rows to each slice alone, whose stream is the error header alone where the page is
+@@ -1998,6 +2380,8 @@
               error_lanes, lanes_of_kind[1], lanes_of_kind[2], row_end_lanes);
      $display("valid pages by the region of the load's last beat: %0d offsets, %0d level entries, %0d values",
               loads_ending[1] + loads_ending[2] + loads_ending[3], loads_ending[REGION_LEVEL], loads_ending[REGION_VALUES]);

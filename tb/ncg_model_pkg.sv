@@ -11,6 +11,10 @@ package ncg_model_pkg;
   localparam int REGION_LEVEL = 4;
   localparam int REGION_VALUES = 5;
 
+  // loads whose malformed beat is followed by a legal descriptor beat of the same load (kinds of ncg_load::build)
+  localparam int KIND_REOPEN_FIRST = 4;
+  localparam int KIND_REOPEN_LAST = 8;
+
   typedef struct packed {
     logic [7:0] tag;
     logic [7:0] column_mask;
@@ -340,6 +344,7 @@ package ncg_model_pkg;
     bit descriptor_first;
     bit bad_width;
     bit bad_beats;
+    bit reopened;
     load_beat_t beats[$];
 
     function new(ncg_page page_in, int slice_in);
@@ -348,6 +353,7 @@ package ncg_model_pkg;
       descriptor_first = 1;
       bad_width = 0;
       bad_beats = 0;
+      reopened = 0;
     endfunction
 
     function load_beat_t beat(int region, int addr, logic [255:0] data);
@@ -360,8 +366,12 @@ package ncg_model_pkg;
       return b;
     endfunction
 
-    // kind 0 is a normal load, 1 has a bad width code, 2 carries dropped beats and 3 starts without a descriptor
-    function void build(int kind);
+    // kind 0 is a normal load, 1 has a bad width code, 2 carries dropped beats and 3 starts without a descriptor.
+    // kinds 4 to 8 carry a legal descriptor beat after a malformed beat of the same load, which does not reopen it:
+    // the malformed beat is one of region 6 or 7 (4), the load's first beat, of region 1 to 5 (5), an offset beat at
+    // address 32 or above (6), a level beat at address 64 or above (7), or the load's first descriptor, with a width
+    // code of 5 to 7 (8). The page's beats follow that descriptor, or with descriptor_last it is the load's last beat.
+    function void build(int kind, bit descriptor_last = 0);
       load_beat_t body[$];
       load_beat_t grouped[$];
       load_beat_t b;
@@ -427,6 +437,11 @@ package ncg_model_pkg;
         end
       end
 
+      if (kind >= KIND_REOPEN_FIRST && kind <= KIND_REOPEN_LAST) begin
+        build_reopened(kind, body, descriptor_last);
+        return;
+      end
+
       if (kind == 3) begin
         descriptor_first = 0;
         for (int i = 0; i < body.size(); i++)
@@ -446,6 +461,58 @@ package ncg_model_pkg;
       beats[beats.size() - 1].last = 1'b1;
     endfunction
 
+    // kinds 4 to 8 of build, from the page's beats in the order that build chose
+    function void build_reopened(int kind, load_beat_t body[$], bit descriptor_last);
+      load_beat_t bad;
+      logic [255:0] data;
+      int split;
+      int region;
+
+      reopened = 1;
+      for (int k = 0; k < 8; k++)
+        data[32 * k +: 32] = $urandom;
+      split = 0;
+      case (kind)
+        4: begin
+          bad_beats = 1;
+          bad = beat(6 + int'($urandom_range(1)), $urandom_range(255), data);
+          split = int'($urandom_range(body.size()));
+        end
+        5: begin
+          descriptor_first = 0;
+          region = 1 + int'($urandom_range(4));
+          bad = beat(region, region == REGION_VALUES ? $urandom_range(255) : $urandom_range(region == REGION_LEVEL ? 63 : 31),
+                     data);
+        end
+        6: begin
+          bad_beats = 1;
+          bad = beat(1 + int'($urandom_range(2)), $urandom_range(255, 32), data);
+          split = int'($urandom_range(body.size()));
+        end
+        7: begin
+          bad_beats = 1;
+          bad = beat(REGION_LEVEL, $urandom_range(255, 64), data);
+          split = int'($urandom_range(body.size()));
+        end
+        default: begin
+          bad_width = 1;
+          bad = beat(REGION_DESCRIPTOR, $urandom_range(255), page.descriptor(5 + int'($urandom_range(2))));
+        end
+      endcase
+
+      if (kind == 4 || kind == 6 || kind == 7) begin
+        beats.push_back(beat(REGION_DESCRIPTOR, $urandom_range(255), page.descriptor(page.width)));
+        for (int i = 0; i < split; i++)
+          beats.push_back(body[i]);
+      end
+      beats.push_back(bad);
+      beats.push_back(beat(REGION_DESCRIPTOR, $urandom_range(255), page.descriptor(page.width)));
+      if (!descriptor_last)
+        for (int i = split; i < body.size(); i++)
+          beats.push_back(body[i]);
+      beats[beats.size() - 1].last = 1'b1;
+    endfunction
+
     function bit sets_error();
       return bad_width || bad_beats || !descriptor_first;
     endfunction
@@ -454,6 +521,21 @@ package ncg_model_pkg;
       return descriptor_first && !bad_width && !bad_beats;
     endfunction
   endclass
+
+  function automatic string load_kind_name(int kind);
+    case (kind)
+      0: return "good load";
+      1: return "width code above 4";
+      2: return "dropped beats";
+      3: return "no descriptor first";
+      4: return "beat of region 6 or 7, then a descriptor";
+      5: return "first beat of region 1 to 5, then a descriptor";
+      6: return "offset address past 31, then a descriptor";
+      7: return "level address past 63, then a descriptor";
+      8: return "first descriptor with width code 5 to 7, then a legal one";
+      default: return $sformatf("kind %0d", kind);
+    endcase
+  endfunction
 
   // expected output
 

@@ -452,6 +452,8 @@ module ncg_slice_tb;
     command_after_end = 0;
   endtask
 
+  int last_load_kind = 0;
+
   task automatic wait_loaded();
     int waited;
     waited = 0;
@@ -462,16 +464,17 @@ module ncg_slice_tb;
     end
     wait_cycles(2);
     if (stat_page_valid !== (model_page != null) || stat_error !== model_error)
-      fail($sformatf("after a load stat_page_valid %b stat_error %b, expected %b %b", stat_page_valid, stat_error,
-                     model_page != null, model_error));
+      fail($sformatf("after a load (%s) stat_page_valid %b stat_error %b, expected %b %b", load_kind_name(last_load_kind),
+                     stat_page_valid, stat_error, model_page != null, model_error));
   endtask
 
   // loads never overlap commands, as at the top
-  task automatic load(ncg_page page, int kind = 0);
+  task automatic load(ncg_page page, int kind = 0, bit descriptor_last = 0);
     ncg_load item;
     wait_quiet();
     item = new(page, 0);
-    item.build(kind);
+    item.build(kind, descriptor_last);
+    last_load_kind = kind;
     foreach (item.beats[i])
       load_queue.push_back(item.beats[i]);
     model_page = item.leaves_page() ? page : null;
@@ -633,6 +636,22 @@ module ncg_slice_tb;
     single(random_command(page, 0));
     load(page);
     exercise(page);
+    wait_quiet();
+
+    // a malformed beat followed by a legal descriptor beat and the last beat of the same load, on a valid page: the
+    // page stays invalid with stat_error set and a command inside its rows gets the error header alone. The page's
+    // beats follow that descriptor, or it is the load's last beat. A good load then makes the page valid again.
+    for (int kind = KIND_REOPEN_FIRST; kind <= KIND_REOPEN_LAST; kind++)
+      for (int last = 0; last < 2; last++) begin
+        page = new_page($urandom_range(3), $urandom_range(4), 16 + int'($urandom_range(60)));
+        load(page);
+        load(page, kind, last);
+        if (model_page != null || !model_error)
+          fail($sformatf("model: a load (%s) leaves a valid page or no error", load_kind_name(kind)));
+        single(random_command(page, 0));
+        load(page);
+        single(random_command(page, 0));
+      end
     wait_quiet();
 
     $display("%0d beats checked (%0d headers, %0d level, %0d value, %0d with row end), %0d commands (%0d in error)",

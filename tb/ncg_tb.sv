@@ -252,9 +252,10 @@ module ncg_tb;
         return;
       steer_discard = 0;
     end
+    // a malformed beat ends its load, so only a load without one leaves a valid page. a load that begins with a
+    // beat of another region than 0 leaves the page invalid too, as does a descriptor beat later in it.
     model_error[slice] = load.sets_error();
-    if (load.descriptor_first)
-      model_page[slice] = load.leaves_page() ? load.page : null;
+    model_page[slice] = load.leaves_page() ? load.page : null;
   endfunction
 
   // every load to an active column that began before now has been written into its slice
@@ -721,11 +722,11 @@ module ncg_tb;
     return page;
   endfunction
 
-  task automatic push_load(ncg_page page, int slice, int kind = 0);
+  task automatic push_load(ncg_page page, int slice, int kind = 0, bit descriptor_last = 0);
     ncg_load load;
     page_item_t item;
     load = new(page, slice);
-    load.build(kind);
+    load.build(kind, descriptor_last);
     loads.push_back(load);
     load_first_cycle.push_back(-1);
     load_last_cycle.push_back(-1);
@@ -1688,6 +1689,144 @@ module ncg_tb;
     reg_expect(ADDR_COLUMN_ENABLE, 32'h0000_007A, "COLUMN_ENABLE at the end");
   endtask
 
+  // loads in which a malformed beat is followed by a legal descriptor beat and the load's last beat. A malformed
+  // beat ends its load, so the descriptor beat is dropped like the rest: the page stays invalid with stat_error set,
+  // the column answers with its error header alone, and the next good load to the slice makes the page valid again.
+  // +kind=N (4 to 8, ncg_load::build) limits the malformed loads to one kind.
+  int malformed_only = -1;
+
+  // STATUS at idle: the page-valid bit s and the stat_error bit 16 + s of each slice as the specification gives them
+  // after its last load, then the whole word against the model
+  task automatic check_load_status(logic [7:0] slices, logic [7:0] want_valid, int kind_of [8], string when);
+    logic [31:0] data;
+    string wrong;
+    for (int s = 0; s < 8; s++)
+      if (slices[s] && ((model_page[s] != null) != want_valid[s] || model_error[s] != !want_valid[s]))
+        fail($sformatf("model: slice %0d after a load (%s) has page valid %b and stat_error %b, the specification %b and %b",
+                       s, load_kind_name(kind_of[s]), model_page[s] != null, model_error[s], want_valid[s], !want_valid[s]));
+    reg_read_word(ADDR_STATUS, data);
+    wrong = "";
+    for (int s = 0; s < 8; s++)
+      if (slices[s] && (data[s] !== want_valid[s] || data[16 + s] !== !want_valid[s]))
+        wrong = {wrong, $sformatf("; slice %0d (%s): page valid (bit %0d) %b, stat_error (bit %0d) %b, expected %b and %b",
+                                  s, load_kind_name(kind_of[s]), s, data[s], 16 + s, data[16 + s], want_valid[s],
+                                  !want_valid[s])};
+    if (wrong != "")
+      fail($sformatf("STATUS reads %h %s%s", data, when, wrong));
+    if (data !== {7'd0, 1'b1, model_error, 8'h00, model_pages_valid()})
+      fail($sformatf("register STATUS (01) reads %h %s, expected %h", data, when,
+                     {7'd0, 1'b1, model_error, 8'h00, model_pages_valid()}));
+  endtask
+
+  // a request inside the pages' rows to each slice alone, whose stream is the error header alone where the page is
+  // invalid, then one to every column
+  task automatic load_requests(logic [7:0] slices, logic [7:0] want_valid, int kind_of [8], logic [19:0] base_row,
+                               int rows);
+    request_t request;
+    out_beat_t beats[$];
+    logic [15:0] info;
+    int r0;
+    for (int s = 0; s < 8; s++)
+      if (slices[s]) begin
+        r0 = int'($urandom_range(rows - 1));
+        request = make_request(base_row + 20'(r0), 1 + int'($urandom_range(rows - r0 - 1)), 8'(1 << s));
+        beats.delete();
+        expect_request(model_page, model_enable, request, beats);
+        info = beats[0].lane[15:0];
+        if (!want_valid[s] && (beats.size() != 1 || info[4:3] != KIND_HEADER || !info[12] || !info[11] ||
+                               beats[0].lane[63:16] !== '0))
+          fail($sformatf("model: column %0d after a load (%s) streams %0d beats, lane 0 sideband %h, not one header with error and request end",
+                         s, load_kind_name(kind_of[s]), beats.size(), info));
+        if (want_valid[s] && (beats.size() < 2 || info[12]))
+          fail($sformatf("model: column %0d after a good load streams %0d beats, lane 0 sideband %h", s, beats.size(), info));
+        req_pending.push_back(request);
+      end
+    r0 = int'($urandom_range(rows - 1));
+    push_request(base_row + 20'(r0), 1 + int'($urandom_range(rows - r0 - 1)), 8'hFF);
+    wait_quiet();
+  endtask
+
+  task automatic test_malformed();
+    ncg_page pages[8];
+    logic [19:0] base_row;
+    logic [7:0] slices;
+    int kind_of [8];
+    int rows;
+    int kind;
+    int slice;
+
+    void'($value$plusargs("kind=%d", malformed_only));
+    if (malformed_only >= 0 && (malformed_only < KIND_REOPEN_FIRST || malformed_only > KIND_REOPEN_LAST))
+      fail($sformatf("+kind=%0d is not a kind of %0d to %0d", malformed_only, KIND_REOPEN_FIRST, KIND_REOPEN_LAST));
+    base_row = 20'($urandom_range(20'hF_0000, 20'h0_0100));
+    rows = 24 + int'($urandom_range(40));
+    wait_quiet();
+    credits_on();
+    receiver_slots = 16;
+    req_gap_pct = 0;
+    page_gap_pct = 0;
+
+    // a valid page on every slice
+    for (int s = 0; s < 8; s++) begin
+      pages[s] = new_page($urandom_range(3), $urandom_range(4), base_row, rows);
+      push_load(pages[s], s);
+      kind_of[s] = 0;
+    end
+    wait_page_idle();
+    check_status_idle();
+
+    // each kind on a slice that holds a valid page, with the page's beats after the legal descriptor in the first
+    // round and the legal descriptor as the load's last beat in the second
+    for (int round = 0; round < 2; round++) begin
+      slices = '0;
+      for (kind = KIND_REOPEN_FIRST; kind <= KIND_REOPEN_LAST; kind++) begin
+        if (malformed_only >= 0 && kind != malformed_only)
+          continue;
+        slice = (kind - KIND_REOPEN_FIRST + 3 * round) % 8;
+        if (model_page[slice] == null)
+          fail($sformatf("slice %0d holds no valid page before its malformed load", slice));
+        push_load(new_page($urandom_range(3), $urandom_range(4), base_row, rows), slice, kind, round);
+        kind_of[slice] = kind;
+        slices[slice] = 1'b1;
+      end
+      wait_page_idle();
+      check_load_status(slices, 8'h00, kind_of, "after malformed loads");
+      load_requests(slices, 8'h00, kind_of, base_row, rows);
+
+      // the slices are not locked: a good load to each makes its page valid again
+      for (int s = 0; s < 8; s++)
+        if (slices[s]) begin
+          pages[s] = new_page($urandom_range(3), $urandom_range(4), base_row, rows);
+          push_load(pages[s], s);
+          kind_of[s] = 0;
+        end
+      wait_page_idle();
+      check_load_status(slices, slices, kind_of, "after good loads that follow malformed ones");
+      load_requests(slices, slices, kind_of, base_row, rows);
+      check_counters();
+    end
+
+    // such loads among requests and good loads, some followed at once by a good load to the same slice
+    req_gap_pct = 20;
+    page_gap_pct = 10;
+    credit_mode = 3;
+    credit_pct = 60;
+    for (int i = 0; i < 8; i++) begin
+      slice = int'($urandom_range(7));
+      kind = malformed_only >= 0 ? malformed_only : KIND_REOPEN_FIRST + int'($urandom_range(KIND_REOPEN_LAST - KIND_REOPEN_FIRST));
+      push_load(new_page($urandom_range(3), $urandom_range(4), base_row, rows), slice, kind, $urandom_range(1));
+      if ($urandom_range(1) == 0)
+        push_load(new_page($urandom_range(3), $urandom_range(4), base_row, rows), slice);
+      repeat (4)
+        req_pending.push_back(random_request(base_row, rows));
+      wait_cycles($urandom_range(200, 50));
+    end
+    credits_on();
+    wait_quiet();
+    check_status_idle();
+    check_counters();
+  endtask
+
   task automatic measure(string label, int window);
     window_cycles = 0;
     window_beats = 0;
@@ -1808,10 +1947,10 @@ module ncg_tb;
       fail("reference model self-check");
 
     case (test_name)
-      "levels", "stress", "order", "fullpage", "core_reset", "registers", "flat_rate", "workload": ;
+      "levels", "stress", "order", "fullpage", "core_reset", "registers", "flat_rate", "workload", "malformed": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (test_name == "stress")
+    if (test_name == "stress" || test_name == "malformed")
       cycle_limit = 60000;
 
     // power-up reset, with the release checks of a core reset and a request of eight error headers
@@ -1842,6 +1981,11 @@ module ncg_tb;
       "registers": test_registers();
       "flat_rate": test_flat_rate();
       "workload": test_workload();
+      // the bench holds at most twelve runs, so this one is a stress run with the malformed loads after it
+      "malformed": begin
+        test_stress();
+        test_malformed();
+      end
       default: ;
     endcase
 

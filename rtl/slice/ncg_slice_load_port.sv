@@ -51,6 +51,7 @@ module ncg_slice_load_port
   logic         held_clk;
 
   logic         load_open;
+  logic         load_dropped;
   logic         descriptor_beat;
   logic         offset_beat;
   logic         level_beat;
@@ -101,9 +102,10 @@ module ncg_slice_load_port
   end
 
   // beat classification
-  // beats outside a load that began with a descriptor are dropped like malformed ones
+  // beats outside a load that began with a descriptor are dropped like malformed ones, and so is every beat of a
+  // load after a malformed one, descriptor beats included, up to the load's last beat
 
-  assign descriptor_beat = held_region == REGION_DESCRIPTOR;
+  assign descriptor_beat = (held_region == REGION_DESCRIPTOR) & !load_dropped;
   assign offset_beat = load_open & (held_region >= REGION_OFFSET0) & (held_region <= REGION_OFFSET2) & (held_addr < 8'(OFFSET_ADDR_LIMIT));
   assign level_beat = load_open & (held_region == REGION_LEVEL) & (held_addr < 8'(LEVEL_ADDR_LIMIT));
   assign value_beat = load_open & (held_region == REGION_VALUE);
@@ -153,6 +155,7 @@ module ncg_slice_load_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_open <= 1'b0;
+      load_dropped <= 1'b0;
       page_valid <= 1'b0;
       page_error <= 1'b0;
       load_credit <= 1'b0;
@@ -161,6 +164,7 @@ module ncg_slice_load_port
       if (held_done) begin
         if (descriptor_beat) begin
           load_open <= width_legal & !held_last;
+          load_dropped <= !width_legal & !held_last;
           page_valid <= width_legal & held_last;
           page_error <= !width_legal;
         end else if (offset_beat | level_beat | value_beat) begin
@@ -170,6 +174,7 @@ module ncg_slice_load_port
           end
         end else begin
           load_open <= 1'b0;
+          load_dropped <= !held_last;
           page_valid <= 1'b0;
           page_error <= 1'b1;
         end
