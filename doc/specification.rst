@@ -259,7 +259,7 @@ Both levels carry spare cells, so that a late logic change can be made in the me
 
 Every input of a logic spare is tied to its cluster's tie cell, so each output stands at a fixed level and is left open. The logic spares, the tie cell and its net are kept from optimization. The spare flop is clocked by ``clk`` from its insertion, so the clock tree takes it in as a sink and a later change needs no new clock wiring. Its ``SE`` is on ``scan_en``, only its ``D`` is tied low, and it joins the scan chain of the nearest ``clk`` flop, just ahead of it, so it counts against the 300-flop limit. It is not held against optimization, because the tree builder stops on a held sink. Every spare is fixed in place once it is legal.
 
-The clusters go in during placement, after placement repair and a first legalization, so that they sit among the cells that they serve. The logic is counted in bins of 4 um, and each new cluster goes on the bin of logic that brings the most bins not yet served within reach, until every bin is served. Reach is 40 um at the top, where a change can use M2 to M7 through the channels and bands. Inside the slice a change is wired on M2 to M5 under the straps, through logic at high density, so reach there is 20 um. The centres are found for 3 um less, which leaves room for legalization. The placement stage stops if any logic cell lies farther from the middle of a cluster than reach, and the floorplan check repeats that measure with the ties, the open outputs, the fixed places and the flops' clock and enable.
+The clusters go in during placement, after placement repair and a first legalization, so that they sit among the cells that they serve. The logic is counted in bins of 4 um, and each new cluster goes on the bin of logic that brings the most bins not yet served within reach, until every bin is served. Reach is 40 um at the top, where a change can use M2 to M7 through the channels and bands. Inside the slice a change is wired on M2 to M5 under the straps, through logic at high density, so reach there is 20 um. The centres are found for 3 um less, which leaves room for legalization, and keep 5 um from the die's north and south edges, where the pin rows take no cells. A bin of logic at those edges that no bin of logic in reach can serve, as input buffers under a memory's edge can be, gets its cluster on the bin of the band that serves the most such bins, with or without logic. The placement stage stops if any logic cell lies farther from the middle of a cluster than reach, and the floorplan check repeats that measure with the ties, the open outputs, the fixed places and the flops' clock and enable.
 
 .. list-table::
    :header-rows: 1

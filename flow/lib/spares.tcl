@@ -75,7 +75,31 @@ proc spare_centres {radius edge} {
                 set best $key
             }
         }
-        if {$best eq ""} { error "spares: [dict size $open] bins of logic are out of reach of any centre" }
+        if {$best eq ""} {
+            # The open bins lie at the north or south edge with no logic of the band in reach, as input buffers
+            # under a memory's edge can: their centre goes on the band's bin, with or without logic, that reaches
+            # the most of them.
+            set covered_open {}
+            dict for {key count} $open {
+                lassign $key column row
+                for {set dx -$steps} {$dx <= $steps} {incr dx} {
+                    for {set dy -$steps} {$dy <= $steps} {incr dy} {
+                        set other [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                        set middle_y [expr {([lindex $other 1] + 0.5) * $bin}]
+                        if {hypot($dx, $dy) > $reach || $middle_y < $low || $middle_y > $high} continue
+                        dict lappend covered_open $other $key
+                    }
+                }
+            }
+            dict for {key covered} $covered_open {
+                if {[llength $covered] > $most} {
+                    set most [llength $covered]
+                    set best $key
+                }
+            }
+            if {$best eq ""} { error "spares: [dict size $open] bins of logic are out of reach of any centre" }
+            dict set covers $best [dict get $covered_open $best]
+        }
         foreach other [dict get $covers $best] { dict unset open $other }
         lappend centres [list [expr {round(([lindex $best 0] + 0.5) * $bin)}] [expr {round(([lindex $best 1] + 0.5) * $bin)}]]
     }
