@@ -4,7 +4,7 @@ CHECK_SCRIPTS   := signoff/checks
 CHECK_LIBERTY   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_PYTHON    := python3 -B
 
-# the routed top and its sign-off run: release 1.1's unless a revision names its own
+# the routed top and its sign-off run
 CHECK_TOP       ?= $(TOP)
 CHECK_TOP_RUN   ?= $(TOP_RUN)
 
@@ -122,7 +122,7 @@ own-checks-bad: $(CHECK_SEQUENTIAL)
 	@$(call must_fail,top_cells,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/top_cells.py $(CHECK_TOP)/6_final.def --planned 1000,^FAIL top cells)
 
 # drop maps of each level's last sign-off run, at the workload's own power
-IR_MAP_RUNS ?= ncg_slice$(GRADE_SUFFIX) ncg$(GRADE_SUFFIX)
+IR_MAP_RUNS ?= ncg_slice$(GRADE_SUFFIX) ncg$(TOP_SUFFIX)
 
 .PHONY: ir-maps
 ir-maps:

@@ -8,14 +8,14 @@ GRADE_SOURCE_INPUTS := $(REV2_PATCHES) $(REV2_INPUTS) designs/ncg_slice.json $(S
 
 grade-source:
 	@[ -n "$(GRADE_SUFFIX)" ] || { echo "make grade-source: the 1.0 GHz grade builds from the repository's own RTL"; exit 1; }
-	@flow/stage.sh source $(TOP) $(SOURCE)design.json $(GRADE_SOURCE_INPUTS) -- \
-		python3 -B flow/ncg/rev2_source.py $(SOURCE) $(REV2_PATCHES) --grade $(TOP_CONSTRAINTS) $(SLICE_CONSTRAINTS) \
+	@flow/stage.sh source $(TOP) $(TOP_SOURCE)design.json $(GRADE_SOURCE_INPUTS) -- \
+		python3 -B flow/ncg/rev2_source.py $(TOP_SOURCE) $(REV2_PATCHES) --grade $(TOP_CONSTRAINTS) $(SLICE_CONSTRAINTS) \
 			--slice designs/ncg_slice.json
 
 # the own checks on the grade's layouts and sign-off runs, with the grade's design description
 grade-own-checks:
 	@$(MAKE) --no-print-directory own-checks CHECKS=build/checks$(GRADE_SUFFIX) FOUR_STATE=build/checks$(GRADE_SUFFIX)/four_state \
-		FOUR_STATE_DESIGN=$(SOURCE)design.json OWN_CHECKS="check-vt check-feedthrough check-scan check-flat check-ir check-top-cells four-state"
+		FOUR_STATE_DESIGN=$(TOP_SOURCE)design.json OWN_CHECKS="check-vt check-feedthrough check-scan check-flat check-ir check-top-cells four-state"
 
 # the 1.1 GHz grade from the sources to GDS, both levels signed off, their IR maps and the own checks
 signoff-1100:

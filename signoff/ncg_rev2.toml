@@ -1,5 +1,5 @@
 include = ["signoff/ncg.limits.toml", "signoff/ncg.power.toml"]
-# register map revision 2 on release 1.1's routed top
+# register map revision 2 of the top at 1.0 GHz
 design = "build/ncg_rev2/source/design.json"
 # the top reads eight slices and about 23,000 cells of its own flat, over twice the slice's size
 patience = 2
@@ -19,7 +19,7 @@ sdc = ["constraints/ncg_shift.sdc"]
 
 [[macro]]
 name = "ncg_slice"
-lef = "build/ncg/slice_views/ncg_slice.lef"
+lef = "build/ncg_rev2/slice_views/ncg_slice.lef"
 gds = "build/ncg_slice/6_final.gds"
 lib = { slow = "build/ncg_slice/views/ncg_slice_SS.lib", typical = "build/ncg_slice/views/ncg_slice_TT.lib", fast = "build/ncg_slice/views/ncg_slice_FF.lib" }
 
@@ -76,32 +76,3 @@ what = "unread_input"
 names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "only COLUMN_ENABLE [7:0] and bit 0 of CLEAR take write data; the register map of the Tegu-NCG interface document leaves the other bits without effect"
 
-# Release 1.1's routed top, as make rebuilds it, is the start: the change rewires its spare cells in metal and
-# leaves every cell, fill and the clock tree where they are.
-[frozen]
-start = "build/ncg/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-# the changed nets run on M2 to M7 and reach the pins by vias on M1; the layers above stay as they are
-layers = ["V7", "M8", "V8", "M9"]
-reason = "register map revision 2 is wired on release 1.1's spare cells in metal alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the plan changes the pins of 19 nets, and the router may move a few neighbours' wires as it passes
-[[goal]]
-figure = "nets_rerouted"
-max = 25

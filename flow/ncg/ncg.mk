@@ -1,8 +1,8 @@
 # top
-TOP             := build/ncg$(GRADE_SUFFIX)
+TOP             := build/ncg$(TOP_SUFFIX)
 TOP_VIEWS       := $(TOP)/views
 TOP_FILES       := rtl/common/ncg_pkg.sv $(filter-out rtl/common/ncg_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
-TOP_RTL         := $(addprefix $(SOURCE),$(TOP_FILES))
+TOP_RTL         := $(addprefix $(TOP_SOURCE),$(TOP_FILES))
 TOP_SDC         := $(TOP_CONSTRAINTS) constraints/ncg_func_common.sdc constraints/ocv.sdc
 TOP_FLOW        := flow/ncg/setup.tcl $(GRADE_SETTINGS) tools/repair.tcl $(FLOW_LIB)
 TOP_PLACED      := $(TOP)/4_place.def
@@ -17,8 +17,7 @@ SLICE_ROUTED    := $(SLICE)/views
 # slice's views: while they are missing, the rule of routed-views.mk builds them in a make of its own and writes that
 # file, and since it is an included makefile, make then reads the makefiles again with the views in place.
 ROUTED_GOALS    := top-cts top-route top-eco top-final top-signoff top-views own-checks ir-maps handoff \
-                   rev2-synth rev2-eco rev2-image rev2-final rev2-signoff rev2-own-checks rev2-ir-maps rev2-spares \
-                   rev2-spares-bad handoff-rev2 grade-own-checks
+                   rev2-final rev2-signoff rev2-own-checks rev2-ir-maps handoff-rev2 grade-own-checks
 ifneq ($(filter $(ROUTED_GOALS),$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(SLICE_ROUTED)/ncg_slice_FF.lib),)
 include $(SLICE)/routed-views.mk
@@ -59,7 +58,7 @@ top-slice-views: slice-views
 		env VIEWS=$(USED_VIEWS) LIBS=$(SLICE_ROUTED) MACROS="$(MACROS)" DB=$(SLICE)/6_final.odb SLICE_STACKS=$(SLICE_STACKS) \
 		$(call layout,$(TOP),flow/ncg/slice_abstract.tcl)
 
-top-synth: $(VIEWS_TARGET) $(SOURCE_TARGET)
+top-synth: $(VIEWS_TARGET) $(TOP_SOURCE_TARGET)
 	@mkdir -p $(TOP)/synth
 	@printf '%s\n' $(TOP_RTL) > $(TOP)/synth/files.f
 	@flow/stage.sh synth $(TOP) $(TOP)/synth/synth.v $(TOP)/synth/files.f $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS) $(SYNTH_SCRIPT) -- \
