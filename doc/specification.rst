@@ -334,7 +334,7 @@ Sizing parameter
 Speed grade at 1.1 GHz
 ----------------------
 
-The engine has a second speed grade with ``clk`` at 0.909 ns (1.1 GHz) in ``func``. Its function is release 1.2's: the RTL with register map revision 2 applied, as ``make`` applies it for revision 2. The grade is synthesized and laid out afresh from that copy, so the revision is part of its netlist and the grade has no metal change of its own. Corners, OCV, uncertainties, limits, floorplan, ``reg_clk`` and ``shift`` are those of the 1.0 GHz grade, which stays as released and is built from the same scripts.
+The engine has a second speed grade with ``clk`` at 0.909 ns (1.1 GHz) in ``func``. Its function is that of the 1.0 GHz grade's revision 2: the RTL with register map revision 2 applied, as ``make`` applies it for revision 2. Both grades synthesize and lay out revision 2's top from that copy, so the revision is part of its netlist, and the 1.1 GHz grade builds its slice from the copy as well, where revision 2 changes nothing that the slice uses. Corners, OCV, uncertainties, limits, floorplan, ``reg_clk`` and ``shift`` are those of the 1.0 GHz grade, which is built from the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ A slice port is registered at both ends, and each end register takes about 200 p
 Floorplan and size
 ~~~~~~~~~~~~~~~~~~
 
-The slice's outline, the top's outline, bands, slice positions, macro places, pins, grid, stack positions, feed-through tracks and spare plan are release 1.1's. The grade's slice is not sized from its area: 50 um2 more cells would take the next step of eight rows and grow the top. At 0.909 ns synthesis gives the slice 1,532.3 um2 of cells, so it starts at 53.3% utilization against the planned 53%.
+The slice's outline, the top's outline, bands, slice positions, macro places, pin regions, the places of ``clk`` and the feed-through pins, grid, stack positions, feed-through tracks and spare plan are those of the 1.0 GHz grade. The other pins are placed by each layout within their regions, so their places differ between the grades. The grade's slice is not sized from its area: 50 um2 more cells would take the next step of eight rows and grow the top. At 0.909 ns synthesis gives the slice 1,532.3 um2 of cells, so it starts at 53.3% utilization against the planned 53%.
 
 The top's planned size of its own placed cells comes from its first 0.909 ns trial (grade-trial-1), which placed 25,739: 12,861 from synthesis, 484 spare cells, 2,194 port buffers, 535 clock cells, 331 for slew and load, 5,538 from setup repair and 3,796 for hold. The repair classes (10,200 cells) get 10% more, and the sum is rounded up to 27,000. The ceiling on synthesized cells stays at 1.5 times 26,000.
 

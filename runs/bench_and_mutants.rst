@@ -25,7 +25,7 @@ Sign-off's mutant check on the top (``--only bench,mutants``) caught 29 of 30 mu
 
    * - Mutant
      - Why no port shows it
-   * - ``ncg_slice_load_port.sv:143``, ``held_valid`` stuck at 1 in ``held_valid & level_beat``
+   * - ``ncg_slice_load_port.sv:145`` (line 143 before commit 5f16ede), ``held_valid`` stuck at 1 in ``held_valid & level_beat``
      - ``level_beat`` already holds ``load_open``, so the extra write happens only in gaps inside a load after a level-entry beat. It rewrites word 4a with the data that word already holds, and no level read can fall in a load by the ordering rules. A copy of the RTL with counters saw the extra write in 1,423 cycles over the twelve runs, with no level read in those cycles and never a different word.
    * - ``ncg_slice_output_fifo.sv:51``, ``!rst_n`` stuck at 0 in the enable of a FIFO entry's clock gate
      - The entry then keeps its old data through reset. Both pointers reset to 0 and only announced beats are pulled, so the first beat after reset overwrites the entry before any pull reads it, and the sideband register is reset.

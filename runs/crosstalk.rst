@@ -179,3 +179,49 @@ The bound assumes that every neighbour switches opposite to the victim for setup
 * coupling between the top's wires and the slices' own wires below them, which neither extraction holds, since each level was extracted alone and the top saw each slice as its abstract,
 * the slices' own wires in the top-alone sessions, whose timing views hold them at factor 1 (the flat sessions scale them too),
 * the TT corner, the slew and capacitance limits under the bound, and every path but the worst at each end.
+
+Release 1.4
+-----------
+
+``make crosstalk`` (crosstalk-1000-4) and ``make GRADE=1100 crosstalk`` (crosstalk-1100-4) ran in make-signoff-5's clone at 39bc486, on release 1.4's layouts and the folders of their sign-off runs (slice-signoff-12 and rev2-signoff-3, grade-slice-signoff-2 and grade-top-signoff-2). At factor 1 every end matches sign-off's slack within 0.001 ps. Worst slack in ps under the bound, with the ends below zero in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, check
+     - 1.0 GHz, sign-off
+     - 1.0 GHz, bound
+     - 1.1 GHz, sign-off
+     - 1.1 GHz, bound
+   * - slice, func, setup
+     - +149.4
+     - +132.0 (0)
+     - +117.2
+     - +97.7 (0)
+   * - slice, func, hold
+     - +10.1
+     - +4.9 (0)
+     - +10.1
+     - +3.2 (0)
+   * - top, func, setup
+     - +69.2
+     - -80.9 (70)
+     - +48.8
+     - -149.8 (178)
+   * - top, func, hold
+     - +9.2
+     - -11.3 (19)
+     - +10.0
+     - -2.7 (6)
+   * - flat, func, setup
+     - +69.2 (factor 1)
+     - -82.8 (67)
+     - +48.8 (factor 1)
+     - -145.7 (155)
+   * - flat, func, hold
+     - +9.2 (factor 1)
+     - -11.3 (19)
+     - +10.0 (factor 1)
+     - -8.3 (16)
+
+The top's setup ends below zero are again on the band-to-slice wires: at 1.0 GHz ``load_data`` into the slices (-80.9 ps, 63 ends), the dispatcher (-64.3 ps, 3) and top to slice (-62.0 ps, 4); at 1.1 GHz ``load_data`` into the slices (-149.8 ps, 162 ends), the dispatcher (-74.1 ps, 5) and top to slice (-63.4 ps, 11). The hold ends below zero are at 1.0 GHz in page steering (-11.3 ps, 7), the assembler (-8.4 ps, 8) and the request inputs (-2.5 ps, 4), and at 1.1 GHz in the assembler (-2.7 ps, 6). No feed-through port or stage goes below zero under the bound, and ``shift`` keeps more than 4.4 ns of setup everywhere. The bound leaves out the same effects as above.

@@ -1,3 +1,166 @@
+Release 1.4
+===========
+
+Release 1.4 mends the slice's load port and lays out both levels of both speed grades again from the sources.
+
+The load port
+-------------
+
+A descriptor beat with a legal width code set ``load_open``, cleared ``page_error`` and loaded the descriptor register whatever had come earlier in the same load. After a malformed beat (a first beat of another region, a beat of region 6 or 7, an address past its region, a width code above 4), a later descriptor beat in the same load therefore opened the load again, and the load's ``page_last`` beat made the page valid over memories that the load had only partly written, with ``stat_error`` clear. Commit 5f16ede adds a flag, ``load_dropped``, that a malformed beat sets unless it is the load's last beat and the load's last beat clears. While it is set every beat is dropped with its credit returned, descriptor beats included, so the page stays invalid and ``stat_error`` set. The interface's "Load outcomes" says so, and commit 46fd471 adds that a load holds exactly one descriptor beat, its first.
+
+The top's testbench has a new run, ``test=malformed``, which takes the place of ``test=stress +seed=3`` in the list of twelve runs that sign-off allows and runs that stress test first. It sends each of the four kinds of malformed beat followed by a legal descriptor beat and the load's last beat, to slices that hold a valid page, reads STATUS and checks each column's lone error header, and then checks that a good load makes the page valid again. The slice's testbench ends with the same loads. The unmended load port behaves as the mended one with ``load_dropped`` stuck at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load port of 695db29
+     - Load port of 5f16ede
+   * - ``signoff run signoff/ncg.toml --only design,bench``
+     - bench FAIL, 15 of 16 items, ``test=malformed`` alone: ``STATUS reads 010000ff after malformed loads; slice 0 (beat of region 6 or 7, then a descriptor): page valid (bit 0) 1, stat_error (bit 16) 0, expected 0 and 1; ...``
+     - PASS, 16 of 16 items, twelve runs
+   * - the same on revision 2's copy (``ncg_rev2.toml``)
+     - bench FAIL on ``test=malformed``
+     - PASS
+   * - ``make slice-bench``
+     - FAIL on all three seeds, ``after a load (beat of region 6 or 7, then a descriptor) stat_page_valid 1 stat_error 0, expected 0 1``
+     - PASS on all three seeds
+
+Each kind alone (``+kind=4`` to ``+kind=8``) fails the unmended port on its own slice's bits, and a copy of the testbench with the STATUS read left out fails it on the column's stream (``lane 0 sideband 2200, expected 3a00``).
+
+Building again
+--------------
+
+Two scripts stopped on the new netlists in the working build, and both were mended before the clean build:
+
+* The 1.1 GHz slice's placement stopped with ``spares: 2 bins of logic are out of reach of any centre``. Input buffers at x 38 to 42 um stood in the row under a memory's south edge, within the 5 um in which no cluster may stand, with no other logic within reach. Commit 3056685 gives such bins a cluster on the bin of the band that serves the most of them, with or without logic. A placement that needs no such bin is unchanged, and the slice now has 15 clusters with every logic cell within 18.3 um of one.
+* Release 1.2's metal change of revision 2 (``flow/ncg/eco_rev2.tcl``) finds its decode and strobe nets by the structure of release 1.1's synthesis, and on the new revision 1 top it stopped with ``eco: no net of the read-data cone decodes the addresses 0``. With both levels laid out again there are no released base layers to keep, so commit 39bc486 lays out revision 2's top at 1.0 GHz from its patched RTL copy, by the top's own rules, as the 1.1 GHz grade's top is. The metal change's scripts stay in the tree (runs/rev2_eco.rst) and run at commit b3ec143.
+
+Make-signoff-5 ran ``make signoff`` in a fresh clone of 39bc486 with an empty build folder, at four layout threads and ``SIGNOFF_CORES=8``, from 05:40 to 06:32, and ended with exit 0. It built the slice and revision 2's top from the sources to GDS, signed off both with ``--record`` (slice-signoff-12 and rev2-signoff-3), drew the IR maps and ran the own checks. Its final DEFs equal those of the working build, byte for byte, at both levels. Make-signoff-1100-3 then ran ``make signoff-1100`` in the same clone, with the same settings, from 06:32 to 07:20, and ended with exit 0, with grade-slice-signoff-2 and grade-top-signoff-2. Its final DEFs also equal the working build's at both levels. The clone sits below a folder that holds no copy of the locked limits, so the lock check was not applicable in these four runs. ``signoff lock`` passed in the working checkout, and the release runs below ran with the lock in reach.
+
+Sign-off
+--------
+
+Slice-signoff-12::
+
+    PASS  slack        36 of 36 items passed, 53 s
+    PASS  bench        15 of 15 items passed, 192 s
+    PASS  mutants      2 of 2 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 250 s
+            note: the deck ran on 36 of the die's 128 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 328 s
+    SIGNOFF PASS ncg_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Rev2-signoff-3::
+
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  bench        16 of 16 items passed, 177 s
+    PASS  slack        36 of 36 items passed, 388 s
+    PASS  mutants      2 of 2 items passed, 600 s
+            note: survivor 8 (all): ../rel4_build/ncg_rev2/source/rtl/slice/ncg_slice_load_port.sv:145: g_slice[5].slice.load_port.held_valid stuck at 1 in 'held_valid & level_beat', ...
+            note: survivor 100 (control): ../rel4_build/ncg_rev2/source/rtl/slice/ncg_slice_output_fifo.sv:51: '!rst_n' stuck at 0, ...
+    PASS  ir           2 of 2 items passed, 1081 s
+    PASS  drc          3 of 3 items passed, 2119 s
+            note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS ncg_rev2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Grade-top-signoff-2::
+
+    PASS  slack        36 of 36 items passed, 395 s
+    PASS  mutants      2 of 2 items passed, 517 s
+    PASS  ir           2 of 2 items passed, 939 s
+    PASS  drc          3 of 3 items passed, 1875 s
+    SIGNOFF PASS ncg_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Grade-slice-signoff-2 ended ``SIGNOFF PASS ncg_slice_1100: 27 passed`` with the same checks as slice-signoff-12. The survivors are the two of runs/bench_and_mutants.rst, line 143 of the load port being line 145 now. The mutants drawn in the load port were caught at every level, among them one in the reset branch of the new flag (line 156, in the logic of ``load_dropped``), caught by ``test=workload``.
+
+Setup is at SS and hold at FF, in ps, both modes unless named. Release 1.2's figures are rev2-signoff-1's and slice-signoff-10's, release 1.3's grade-slice-signoff-1's and grade-top-signoff-1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, release 1.2
+     - 1.0 GHz, release 1.4
+     - 1.1 GHz, release 1.3
+     - 1.1 GHz, release 1.4
+   * - Slice setup (func), hold
+     - +128.7, +10.1
+     - +149.4, +10.1
+     - +113.1, +10.0
+     - +117.2, +10.1
+   * - Top setup (func / shift), hold
+     - +79.6 / +4,479.6, +10.1
+     - +69.2 / +4,489.1, +9.2
+     - +37.8 / +4,578.8, +10.0
+     - +48.8 / +4,553.8, +10.0
+   * - Slice IR drop, VDD / VSS
+     - 0.45% / 0.38%
+     - 0.44% / 0.45%
+     - 0.44% / 0.45%
+     - 0.49% / 0.41%
+   * - Top IR drop, VDD / VSS
+     - 0.76% / 0.69%
+     - 0.80% / 0.70%
+     - 0.76% / 0.77%
+     - 0.67% / 0.77%
+   * - Power, slice / whole block (mW)
+     - 19.15 / 170.12
+     - 19.13 / 170.10
+     - 20.96 / 186.13
+     - 20.92 / 186.01
+   * - Synthesized cells, slice / top
+     - 9,223 / 12,892
+     - 9,226 / 12,897
+     - 9,232 / 13,108
+     - 9,251 / 12,913
+
+Revision 2's top now repairs its own netlist, so its figures are no longer revision 1's. Its hold at FF, +9.2 ps on ``req_data[20]`` into the dispatcher, is below the 10 ps that the flow repairs to and above the 1.0 GHz grade's bar of 0.
+
+Own checks
+----------
+
+All seven passed in each build (``make rev2-own-checks`` in make-signoff-5, ``make grade-own-checks`` in make-signoff-1100-3)::
+
+    PASS vt whole (8 slices and the top): SLVT 2.9% of 129984 cells (at most 25%); L 36289, R 89896, SL 3799
+    PASS feed-through: 528 of 528 output bits come from their input bit through exactly 3 flops on clk, with no clock gate, reset or logic between them; build/ncg_rev2/6_final.v
+    PASS scan ncg chains: 117 chains; 21 of the level's own hold 5344 of 5344 scan flops; the longest chain holds 273 flops (at most 300)
+    PASS flat func SS setup: worst slack 69.2 ps at steering.g_skid[1].skid_gate.gate/ENA; across the slice boundary 130.6 ps
+    PASS flat func FF hold: worst slack 9.2 ps at dispatcher.g_entry[3].row_count_q[0]$_DFF_P_/D; across the slice boundary 14.7 ps
+    PASS flat shift FF hold: worst slack 9.2 ps at dispatcher.g_entry[3].row_count_q[0]$_DFF_P_/D; across the slice boundary 14.7 ps
+    PASS ir VDD: 1.00% at 1.25 times the workload's power (at most 3%)
+    PASS ir VSS: 0.93% at 1.25 times the workload's power (at most 3%)
+    PASS top cells: 25320 own placed cells, planned 26000
+    FOUR-STATE PASS: no control output unknown after reset
+
+    PASS vt whole (8 slices and the top): SLVT 1.5% of 131686 cells (at most 25%); L 37165, R 92498, SL 2023
+    PASS scan ncg chains: 117 chains; 21 of the level's own hold 5341 of 5341 scan flops; the longest chain holds 274 flops (at most 300)
+    PASS flat func SS setup: worst slack 48.8 ps at steering.g_skid[1].skid_gate.gate/ENA; across the slice boundary 76.4 ps
+    PASS flat func FF hold: worst slack 10.0 ps at steering.g_skid[0].beat_q[7]$_DFF_P_/SI; across the slice boundary 21.6 ps
+    PASS ir VDD: 0.96% at 1.25 times the workload's power (at most 3%)
+    PASS ir VSS: 0.97% at 1.25 times the workload's power (at most 3%)
+    PASS top cells: 25246 own placed cells, planned 27000
+
+The 1.1 GHz grade's feed-through, scan shift and four-state checks passed as well. The report stage of each top traced 1,056 of 1,056 feed-through wires on their tracks.
+
+Revision 1's top
+----------------
+
+``make top-signoff`` ran after make-signoff-1100-3 in the same clone. It laid out revision 1's top on the same slice (its DEF equals the working build's) and signed it off with ``--record`` (top-signoff-10), with the locked limits in reach::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1782 s
+    SIGNOFF PASS ncg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its setup is +49.5 ps at SS (func) and +4,486.3 ps (shift), its hold +10.0 ps at FF, its drop 0.786% (VDD) and 0.720% (VSS), and it takes 169.87 mW. Its figures went into runs/signoff.csv under ``ncg``. Its IR maps and own checks were not run, and ``make handoff`` was not run on it.
+
+Hand-off and crosstalk
+----------------------
+
+``make handoff-rev2`` (handoff-rev2-3) and ``make handoff-1100`` (handoff-1100-3) ran in the same clone and ended with exit 0. Each model check passed (``PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.14 ps`` at SS and 0.10 ps at FF at 1.0 GHz), each standalone SDC read alone with sign-off's endpoint counts, and each check failed on its bad input as it must. The crosstalk bound of the new layouts is in runs/crosstalk.rst (crosstalk-1000-4, crosstalk-1100-4).
+
+
 Release 1.3
 ===========
 

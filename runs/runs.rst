@@ -1146,3 +1146,133 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - crosstalk.rst
+   * - malformed-unmended-1, malformed-mended-1
+     - both
+     - ``--only design,bench`` of the top's, revision 2's and the 1.1 GHz top's configurations and ``make slice-bench`` with ``test=malformed``, on the load port of 695db29 and of 5f16ede: FAIL on ``test=malformed`` alone (all three slice seeds), and PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release.rst
+   * - layout-1100-5
+     - ncg_slice
+     - the 1.1 GHz slice's placement on the mended load port, working build: stopped with two bins of input buffers out of reach of any spare centre; placed after commit 3056685 with 15 clusters within 18.3 um
+     - +117.0 (final stage)
+     - 0
+     - +10.1 (final stage)
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - rev2-eco-3
+     - ncg
+     - release 1.2's metal change on the revision 1 top rebuilt with the mended slice, working build: stopped, ``no net of the read-data cone decodes the addresses 0``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 132,782 die
+     - release.rst
+   * - make-signoff-5
+     - both
+     - ``make signoff`` in a clean clone of 39bc486 with an empty build folder, ``SIGNOFF_CORES=8``: the 1.0 GHz slice and revision 2's top, laid out from its patched RTL, to GDS, both sign-offs PASS, the IR maps and the own checks (7 of 7); exit 0 after 52 minutes; DEFs equal the working build's
+     - +69.2
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - slice-signoff-12
+     - ncg_slice
+     - sign-off of the 1.0 GHz slice in make-signoff-5, with ``--record``: PASS, 27 checks (lock not applicable in that clone); drop 0.442% (VDD) and 0.451% (VSS), 19.13 mW
+     - +149.4
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - rev2-signoff-3
+     - ncg
+     - sign-off of revision 2's top in make-signoff-5, ``-j 8``, with ``--record``: PASS, 28 checks, levels included; drop 0.797% (VDD) and 0.703% (VSS), 170.10 mW
+     - +69.2
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - make-signoff-1100-3
+     - both
+     - ``make signoff-1100`` in make-signoff-5's clone after it, ``SIGNOFF_CORES=8``: both levels to GDS, both sign-offs PASS, the IR maps and the grade's own checks (7 of 7); exit 0 after 48 minutes; DEFs equal the working build's
+     - +48.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - grade-slice-signoff-2
+     - ncg_slice
+     - sign-off of the 1.1 GHz slice in make-signoff-1100-3, with ``--record``: PASS, 27 checks; drop 0.493% (VDD) and 0.406% (VSS), 20.92 mW
+     - +117.2
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - grade-top-signoff-2
+     - ncg
+     - sign-off of the 1.1 GHz top in make-signoff-1100-3, ``-j 8``, with ``--record``: PASS, 28 checks, levels included; drop 0.668% (VDD) and 0.773% (VSS), 186.01 mW
+     - +48.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - crosstalk-1000-4
+     - both
+     - crosstalk bound on make-signoff-5's slice and revision 2's top, flat as well
+     - -80.9
+     - not read
+     - -11.3
+     - not run
+     - not run
+     - 132,782 die
+     - crosstalk.rst
+   * - crosstalk-1100-4
+     - both
+     - the same on make-signoff-1100-3's slice and top
+     - -149.8
+     - not read
+     - -2.7
+     - not run
+     - not run
+     - 132,782 die
+     - crosstalk.rst
+   * - top-signoff-10
+     - ncg
+     - ``make top-signoff`` in make-signoff-5's clone after make-signoff-1100-3: revision 1's top laid out on release 1.4's slice and signed off, ``-j 8``, with ``--record``: PASS, 29 checks, lock included; drop 0.786% (VDD) and 0.720% (VSS), 169.87 mW
+     - +49.5
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - handoff-rev2-3, handoff-1100-3
+     - both
+     - ``make handoff-rev2`` and ``make handoff-1100`` on the layouts and sign-off runs of make-signoff-5 and make-signoff-1100-3: exit 0, every model and SDC check passing and failing on its bad input
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 132,782 die
+     - release.rst
