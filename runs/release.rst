@@ -161,6 +161,51 @@ Hand-off and crosstalk
 ``make handoff-rev2`` (handoff-rev2-3) and ``make handoff-1100`` (handoff-1100-3) ran in the same clone and ended with exit 0. Each model check passed (``PASS model check: 1952 arcs, none more than 5 ps optimistic, the most 0.14 ps`` at SS and 0.10 ps at FF at 1.0 GHz), each standalone SDC read alone with sign-off's endpoint counts, and each check failed on its bad input as it must. The crosstalk bound of the new layouts is in runs/crosstalk.rst (crosstalk-1000-4, crosstalk-1100-4).
 
 
+Release runs
+------------
+
+The build folder of make-signoff-5's clone was lost with its machine before the release runs. Two fresh clones of 39bc486 with empty build folders then built the layouts again side by side, at four layout threads, from 09:42 to 09:51: ``make slice-final slice-views rev2-final`` in one (layout-rebuild-1000-1) and ``make GRADE=1100 slice-final slice-views top-final`` in the other (layout-rebuild-1100-1). Make-signoff-6 ran ``make signoff`` in the first clone from 09:51 to 12:22, with ``SIGNOFF_CORES`` at its default of 4 and every layout stage up to date. Its sign-off runs ended SIGNOFF PASS with the lock in reach (slice-signoff-13, 28 checks; rev2-signoff-4, 29 checks), and their ``--record`` wrote the rows ``ncg_slice`` and ``ncg_rev2`` of runs/signoff.csv exactly as the commit after 39bc486 holds them. The IR maps were drawn and the own checks passed with make-signoff-5's figures, line for line. No step reported a failure; make's exit status was not kept, as the shell that waited for it was stopped to queue the release runs.
+
+The clone was then brought to 5be2345, the commit that records make-signoff-5, and the release runs ran there on its layouts, each with its own ``--out``, one after the other. Slice-release-5 ran from 12:22 to 12:31::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 94 s
+    PASS  mutants      2 of 2 items passed, 386 s
+    PASS  drc          3 of 3 items passed, 421 s
+    PASS  ir           2 of 2 items passed, 561 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rev2-release-3 ran at ``-j 8`` from 12:31 to 13:38::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 330 s
+    PASS  mutants      2 of 2 items passed, 861 s
+    PASS  slack        36 of 36 items passed, 938 s
+    PASS  ir           2 of 2 items passed, 1666 s
+    PASS  drc          3 of 3 items passed, 3996 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ncg_rev2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal rev2-signoff-3's (setup +69.2 ps, hold +9.2 ps, 170.10 mW, 29,057 timed ends). The 1.0 GHz grade of release 1.4 is released by the release bars at both levels, on the layouts of make-signoff-6, with the record of 5be2345.
+
+The 1.1 GHz grade's release runs ran in the second clone, brought to 5be2345, on the layouts of layout-rebuild-1100-1. No ``make signoff-1100`` ran in that clone: a second whole sign-off of the grade before its release runs would not have ended within the time left, so these release runs stand on a rebuild of make-signoff-1100-3's layouts, and their record check compares each figure with make-signoff-1100-3's record. Grade-slice-release-2 ran from 13:38 to 13:49::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  mutants      2 of 2 items passed, 418 s
+    PASS  drc          3 of 3 items passed, 461 s
+    PASS  ir           2 of 2 items passed, 640 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ncg_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal grade-slice-signoff-2's (setup +117.2 ps, hold +10.1 ps, 20.92 mW). The release run of the 1.1 GHz top (grade-top-release-2) started at 13:49 at ``-j 8``, and this record does not hold its result.
+
+
 Release 1.3
 ===========
 

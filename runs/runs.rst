@@ -1276,3 +1276,83 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - not run
      - 132,782 die
      - release.rst
+   * - layout-rebuild-1000-1
+     - both
+     - ``make slice-final slice-views rev2-final`` in a fresh clone of 39bc486 with an empty build folder, four layout threads, after make-signoff-5's build was lost with its machine: the 1.0 GHz slice and revision 2's top to GDS in 9 minutes
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - layout-rebuild-1100-1
+     - both
+     - ``make GRADE=1100 slice-final slice-views top-final`` in a second fresh clone of 39bc486, beside layout-rebuild-1000-1: the 1.1 GHz slice and top to GDS in 9 minutes
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 132,782 die
+     - release.rst
+   * - make-signoff-6
+     - both
+     - ``make signoff`` in layout-rebuild-1000-1's clone, layout stages up to date, ``SIGNOFF_CORES`` 4: both sign-offs PASS with the lock, the IR maps and the own checks (7 of 7) with make-signoff-5's figures; 2 h 30 min; no step failed (make's exit status not kept)
+     - +69.2
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - slice-signoff-13
+     - ncg_slice
+     - sign-off of the 1.0 GHz slice in make-signoff-6, with ``--record``: PASS, 28 checks, lock included; rows equal slice-signoff-12's
+     - +149.4
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - rev2-signoff-4
+     - ncg
+     - sign-off of revision 2's top in make-signoff-6, ``-j 4``, with ``--record``: PASS, 29 checks, lock and levels included; rows equal rev2-signoff-3's
+     - +69.2
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - slice-release-5
+     - ncg_slice
+     - sign-off of make-signoff-6's slice with --release, at 5be2345: PASS, 29 checks, record included
+     - +149.4
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
+   * - rev2-release-3
+     - ncg
+     - sign-off of make-signoff-6's revision 2 top with --release, ``-j 8``, at 5be2345: PASS, 30 checks, record included
+     - +69.2
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
+   * - grade-slice-release-2
+     - ncg_slice
+     - sign-off of layout-rebuild-1100-1's slice with --release, at 5be2345, with no make signoff-1100 in that clone: PASS, 29 checks, record of make-signoff-1100-3 included
+     - +117.2
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - 11,430.7 die
+     - release.rst
