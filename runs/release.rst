@@ -203,7 +203,20 @@ The 1.1 GHz grade's release runs ran in the second clone, brought to 5be2345, on
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS ncg_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal grade-slice-signoff-2's (setup +117.2 ps, hold +10.1 ps, 20.92 mW). The release run of the 1.1 GHz top (grade-top-release-2) started at 13:49 at ``-j 8``, and this record does not hold its result.
+Its figures equal grade-slice-signoff-2's (setup +117.2 ps, hold +10.1 ps, 20.92 mW). Grade-top-release-2 ran at ``-j 8`` from 13:49 to 14:59::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 346 s
+    PASS  slack        36 of 36 items passed, 734 s
+    PASS  mutants      2 of 2 items passed, 879 s
+    PASS  ir           2 of 2 items passed, 2020 s
+    PASS  drc          3 of 3 items passed, 4174 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ncg_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal grade-top-signoff-2's (setup +48.8 ps, hold +10.0 ps, 186.01 mW, 29,051 timed ends).
 
 
 Release 1.3

@@ -1356,3 +1356,13 @@ One row for each run that decided something. Slack is setup at SS with 5% OCV an
      - 0
      - 11,430.7 die
      - release.rst
+   * - grade-top-release-2
+     - ncg
+     - sign-off of layout-rebuild-1100-1's top with --release, ``-j 8``, at 5be2345, with no make signoff-1100 in that clone: PASS, 30 checks, record of make-signoff-1100-3 included
+     - +48.8
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 132,782 die
+     - release.rst
