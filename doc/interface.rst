@@ -50,7 +50,7 @@ What a reset does
    * - Both
      - The union of the two.
 
-After a core reset, page steering accepts page beats and discards them, without setting ``stat_error``, until a beat with ``page_region`` 0 (a descriptor) is presented, so a load that the reset interrupted never makes a page valid. That beat starts a load.
+After a core reset, page steering accepts page beats and discards them, without setting ``stat_error``, until a beat with ``page_region`` 0 (a descriptor) is presented. That beat starts a load, even where it follows a malformed beat of a load that the reset interrupted. A well-formed load that the reset interrupted therefore never makes a page valid.
 
 Top-level ports
 ---------------
@@ -372,7 +372,7 @@ Load outcomes
    * - A beat that arrives outside a load that began with a descriptor
      - The beat is dropped, the page becomes invalid and ``stat_error`` is set.
 
-A malformed beat ends its load: the load's remaining beats, descriptor beats among them, are dropped, and its last beat does not make the page valid. A dropped beat still returns its credit. A descriptor beat that is not dropped sets ``stat_error`` when its width code is above 4 and clears it otherwise, and a core reset clears it. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
+A malformed beat ends its load: the load's remaining beats, descriptor beats among them, are dropped, and its last beat does not make the page valid. A core reset within the load before such a descriptor beat is the exception (What a reset does). A dropped beat still returns its credit. A descriptor beat that is not dropped sets ``stat_error`` when its width code is above 4 and clears it otherwise, and a core reset clears it. ``stat_page_valid`` rises in the cycle of the ``load_credit`` pulse of the load's last beat.
 
 Output streams
 --------------
