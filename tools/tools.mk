@@ -3,6 +3,8 @@ SYNTH         := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS ?= 8
 synthesize     = env SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
+# a module's ports as the RTL gives them, as JSON in the layout of Yosys's: top, output file, sources
+rtl_ports      = $(SYNTH) ports --top $(1) -o $(2) $(3)
 
 # place and route
 LAYOUT         := laypnr
