@@ -121,6 +121,31 @@ own-checks-bad: $(CHECK_SEQUENTIAL)
 	@$(call must_fail,ir,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_drop.py --top-run $(BAD)/ir/ncg --slice-run $(BAD)/ir/ncg_slice,^FAIL ir VDD)
 	@$(call must_fail,top_cells,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/top_cells.py $(CHECK_TOP)/6_final.def --planned 1000,^FAIL top cells)
 
+# the top's ports in its RTL against the interface's tables (Tegu-NCG interface, sections Top-level ports and
+# Clocks and resets). The width N of scan_in and scan_out is typed in from the specification (section Test): 12 chains
+# in each of the eight slices, 20 of the top's clk flops and one of its reg_clk flops, 117 in all.
+PORTS_SYMBOLS := N=117
+
+ports_check = mkdir -p $(dir $(2)); \
+	if $(call rtl_ports,ncg,$(2),$(1)) > $(basename $(2)).log 2>&1; then \
+		$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ports.py $(2) --top ncg --document doc/interface.rst \
+			--ports-section "Top-level ports" --signals-section "Clocks and resets" --symbol $(PORTS_SYMBOLS); \
+	else echo "FAIL ports ncg: the RTL's ports were not written, see $(basename $(2)).log"; false; fi
+
+.PHONY: check-ports check-ports-bad
+
+check-ports: $(TOP_SOURCE_TARGET)
+	@$(call ports_check,$(TOP_RTL),$(CHECKS)/ports/ncg.json)
+
+# the check must fail on a copy of the RTL that has one register chain fewer in the top's scan ports
+PORTS_BAD_PACKAGE := $(BAD)/ports/ncg_pkg.sv
+
+check-ports-bad: $(TOP_SOURCE_TARGET)
+	@mkdir -p $(BAD)/ports
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/bad_inputs.py replace-line $(filter %/ncg_pkg.sv,$(TOP_RTL)) $(PORTS_BAD_PACKAGE) \
+		--old '  localparam int TOP_REG_SCAN_CHAINS = 1;' --new '  localparam int TOP_REG_SCAN_CHAINS = 0;'
+	@$(call must_fail,ports,$(call ports_check,$(patsubst %/ncg_pkg.sv,$(PORTS_BAD_PACKAGE),$(TOP_RTL)),$(BAD)/ports/ncg.json),^FAIL ports ncg scan_in: 116 bits in the RTL)
+
 # drop maps of each level's last sign-off run, at the workload's own power
 IR_MAP_RUNS ?= ncg_slice$(GRADE_SUFFIX) ncg$(TOP_SUFFIX)
 

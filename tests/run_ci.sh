@@ -33,6 +33,7 @@ step slice_equivalence make slice-equiv
 step slice_early make slice-early
 step top_early make top-early
 step four_state make four-state
+step top_ports make check-ports check-ports-bad
 step grade_source make GRADE=1100 grade-source
 step grade_slice_design signoff run signoff/ncg_slice_1100.toml --only lock,design --out build/ci/grade-slice-design-run
 step grade_top_design signoff run signoff/ncg_1100.toml --only lock,design --out build/ci/grade-top-design-run

@@ -165,6 +165,17 @@ def use_spare(arguments):
     print(f"{spare} now takes {arguments.net} and drives {load.group(1)} {load.group(2)} on {arguments.new_net}")
 
 
+def replace_line(arguments):
+    """a copy of a source file with one line changed, which must stand in it exactly once"""
+    lines = Path(arguments.source).read_text().split("\n")
+    found = [index for index, line in enumerate(lines) if line == arguments.old]
+    if len(found) != 1:
+        raise LookupError(f"{arguments.source} holds the line {arguments.old!r} {len(found)} times, not once")
+    lines[found[0]] = arguments.new
+    Path(arguments.target).write_text("\n".join(lines))
+    print(f"{arguments.target}: line {found[0] + 1} is now {arguments.new.strip()!r}")
+
+
 parser = argparse.ArgumentParser(description="bad inputs for the project's own checks")
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("slvt", help="every RVT cell of a netlist becomes its SLVT twin")
@@ -214,6 +225,12 @@ command.add_argument("target")
 command.add_argument("--net", default="eco_read_data_1", help="the net whose last pin the inverter drives")
 command.add_argument("--new-net", default="eco_extra_spare")
 command.set_defaults(run=use_spare)
+command = commands.add_parser("replace-line", help="a copy of a source file with one line changed")
+command.add_argument("source")
+command.add_argument("target")
+command.add_argument("--old", required=True, help="the line as it stands, without its end")
+command.add_argument("--new", required=True)
+command.set_defaults(run=replace_line)
 arguments = parser.parse_args()
 try:
     arguments.run(arguments)
