@@ -206,3 +206,14 @@ Sign-off's function checks (``--only lock,design,bench,gatesim,coverage,mutants`
      - 2 and 0
 
 Each count includes the mutants that a proof showed equivalent and, at the top, the one set aside by rule, each of which sign-off replaced by another draw. Sign-off draws mutants from each expression's own text, so the grade's copies draw the same mutants as the 1.0 GHz configurations. In the slice's configurations the extra bench runs in coverage and mutants only, and sign-off notes that both bars are met by the top's testbench alone, which is what binds at a release.
+
+Scan ports of the top
+---------------------
+
+The width of the top's ``scan_in`` and ``scan_out`` follows from the package's count of the top's register chains. A copy of the RTL with that count at 0 gives the top 116 scan ports in place of the specification's 117, and nothing in CI up to d5093a8 held the port list to the specification. No simulation output can show it. The RTL ties the scan outputs low, so no bit of them carries anything in a simulation of the RTL. The top's testbench and the four-state simulation declare their scan ports with the width of the same package, and sign-off builds the bench with warnings that stop nothing, so a bench that typed in 117 would still build against 116 ports (read in sign-off's help, not tried). The placement script and the constraints count the scan ports, so by reading them the layout would stitch the register chain on bit 115 and the top's ``clk`` flops on 19 chains, each under 300 flops; no layout of such a copy was run. What differs is the port list that the chip connects.
+
+``make check-ports`` reads the top's ports from its RTL through the synthesis tool's port listing and holds each port's name, direction and width to the interface's tables (Tegu-NCG interface, sections Top-level ports and Clocks and resets), with N = 117 typed in from the specification's section Test. A port on one side only fails the check, and so does a table row that it can't read. ``make check-ports-bad`` writes a copy of the package with the count at 0 and requires the check to fail on ``scan_in`` at 116 bits. CI runs both as the step ``top_ports``.
+
+In CI on a clean clone of 663f811 (16 of 16 steps in 551 s), the check read 33 ports with 1,015 input and 1,265 output bits as the interface gives them, and on the copy it failed with ``scan_in: 116 bits in the RTL, 117 in the interface (N = 117)`` and the same for ``scan_out``. In that clone, ``make check-ports`` with the count at 0 in the package itself failed the same way.
+
+The check covers the top alone. The slice's ports (``scan_in`` and ``scan_out`` of S bits) are not held to the interface's slice table by it; a change of the slice's chain count moves the top's N and fails the check there.
